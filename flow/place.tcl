@@ -459,8 +459,46 @@ if {$::env(PLACE_STOP) eq "global"} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
+puts [format "place: setup worst slack after repair %.1f ps" [sta::worst_slack -max]]
 join_regions
+write_db $out_dir/repaired.odb
+
+# Legalize the repaired cells and report how far each region's cells moved
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
 detailed_placement -max_displacement {100 60}
+set moves [dict create]
+foreach inst [$block getInsts] {
+  lassign [dict get $before [$inst getName]] x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+  set group [$inst getGroup]
+  set key [expr {$group eq "NULL" ? "outside" : [[$group getRegion] getName]}]
+  if {![dict exists $moves $key]} {
+    dict set moves $key {0 0 0.0 0.0 {}}
+  }
+  lassign [dict get $moves $key] count moved total largest farthest
+  incr count
+  if {$distance > 0} {
+    incr moved
+  }
+  set total [expr {$total + $distance}]
+  if {$distance > $largest} {
+    set largest $distance
+    set farthest [$inst getName]
+  }
+  dict set moves $key [list $count $moved $total $largest $farthest]
+}
+set report [open $reports/place_legalize.txt w]
+dict for {key entry} $moves {
+  lassign $entry count moved total largest farthest
+  puts $report [format "%-10s %6d cells, %6d moved, mean %5.2f um, largest %6.1f um (%s)" \
+    $key $count $moved [expr {$total / $count}] $largest $farthest]
+}
+close $report
+puts "place: [exec cat $reports/place_legalize.txt]"
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -475,6 +513,10 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+# List the worst failing endpoints with their startpoints, one line each
+report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -slack_max 0 -format summary \
+  > $reports/place_endpoints.txt
 
 # Show that the scan input of a flop behind a clock gate is timed
 foreach inst [$block getInsts] {

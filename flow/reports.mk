@@ -57,3 +57,8 @@ cell-budgets:
 	@mkdir -p $(FLAT_DIR)
 	env LANE_DB=$(LANE_DB) TOP_DB=$(TOP_DB) OUT_FILE=$(FLAT_DIR)/cell_budgets.txt \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/cell_budgets.tcl 2>&1 | tee $(FLAT_DIR)/cell_budgets.log
+
+# Print the supply feed points of a level's [power] table from its power grid
+.PHONY: power-sources
+power-sources: build/$(LEVEL)/pdn.odb
+	DATABASE=build/$(LEVEL)/pdn.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl

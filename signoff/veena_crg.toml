@@ -97,8 +97,9 @@ lib = { slow = "$lane_views/crg_lane_SS.lib", typical = "$lane_views/crg_lane_TT
 report = "build/signoff/crg_lane/report.json"
 
 # The chip feeds the block on its M9 straps at points 40 um apart in both directions. These are the strap
-# centres nearest to x = 20, 60, ... 300 um at y = 20, 60, 100 and 140 um, outside the notch, on the grid
-# of the 309.96 x 154.98 um outline. A new outline moves the straps, and these points with them.
+# centres nearest to x = 20, 60, ... 300 um at y = 20, 60, 100 and 140 um, outside the notch, printed by
+# scripts/power_sources.tcl from the power grid of the 311.04 x 155.52 um outline. The straps are anchored at
+# the lanes, so the points move only when the lane column or the strap pitch moves.
 [power]
 sources.VDD = [
   ["M9", 21.98, 20.0], ["M9", 59.78, 20.0], ["M9", 97.58, 20.0], ["M9", 140.78, 20.0],
