@@ -101,7 +101,7 @@ build/%/pdn.odb: build/%/pdn.stamp
 	$(call run,$(call openroad,pdn),pdn)
 
 # Global placement alone, with the placement checks
-build/%/global.stamp: build/%/pdn.odb flow/place.tcl flow/scan_chains.tcl flow/load.tcl $$(call flow_sdc,$$*) \
+build/%/global.stamp: build/%/pdn.odb flow/place.tcl flow/legalize.tcl flow/scan_chains.tcl flow/load.tcl $$(call flow_sdc,$$*) \
     $$(call block_views,$$*) $$(call macro_views,$$*) FORCE
 	$(call stamp,$(THREADS) $(ALLOW_SLVT))
 
@@ -110,7 +110,7 @@ build/%/global.odb: build/%/global.stamp
 	$(call run,$(call openroad,place),global)
 
 # Placement
-build/%/place.stamp: build/%/pdn.odb flow/place.tcl flow/scan_chains.tcl flow/load.tcl flow/layout_image.py \
+build/%/place.stamp: build/%/pdn.odb flow/place.tcl flow/legalize.tcl flow/scan_chains.tcl flow/load.tcl flow/layout_image.py \
     $$(call flow_sdc,$$*) $$(call block_views,$$*) $$(call macro_views,$$*) FORCE
 	$(call stamp,$(THREADS) $(ALLOW_SLVT))
 

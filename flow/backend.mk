@@ -3,7 +3,7 @@
 ROUTE_THREADS ?= 8
 export ROUTE_THREADS
 
-backend_tcl = flow/corners.tcl flow/clock_plan.tcl
+backend_tcl = flow/corners.tcl flow/clock_plan.tcl flow/legalize.tcl
 routed_views = $(foreach block,$($1_BLOCKS),build/$(block)/views.done)
 block_layouts = $(foreach block,$($1_BLOCKS),build/$(block)/final.gds)
 

@@ -1,6 +1,7 @@
 # Clock tree
 source flow/corners.tcl
 source flow/clock_plan.tcl
+source flow/legalize.tcl
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
@@ -118,7 +119,7 @@ foreach clock [all_clocks] {
 # Hold the port buffers at their ports
 # The tree builder moves the driver of a clock net to the middle of its sinks, which would bring the long wire
 # back onto the port's own driver.
-detailed_placement
+legalize
 foreach root [dict values $roots] {
   [[$root getFirstOutput] getInst] setPlacementStatus FIRM
 }
@@ -257,7 +258,7 @@ dict for {clock root} $roots {
   }
   puts "cts: [llength $centres] taps of $clock on a trunk of $repeaters repeaters"
 }
-detailed_placement
+legalize
 
 # Build the register trees below the roots, the taps and the gates
 set buffers [lmap size {4 8 12f} {string cat BUFx${size}_ASAP7_75t_$clock_vt}]
@@ -671,7 +672,7 @@ puts "cts: [exec cat $reports/cts_clock_before_repair.txt]"
 # hierarchy, which reads hold inside a block a few ps worse than the block alone.
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 15
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -1,6 +1,7 @@
 # Placement
 source flow/load.tcl
 source flow/scan_chains.tcl
+source flow/legalize.tcl
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
@@ -47,34 +48,11 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 # Lift the regions for global placement
 # With regions the global placer sets a target density below zero in each of them and diverges (GPL-0305), so
 # cells are placed freely and detailed placement moves each unit into its region, which is made again here.
-set lifted {}
-foreach region [$block getRegions] {
-  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-  set members {}
-  foreach group [$region getGroups] {
-    lappend members {*}[$group getInsts]
-  }
-  lappend lifted [list [$region getName] [$region getRegionType] $boxes $members]
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
+set lifted [lift_regions]
 
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
-foreach entry $lifted {
-  lassign $entry name type boxes members
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-}
+restore_regions $lifted
 
 # Put every cell that stands in a region into that region's group
 # Buffers from repair and the top's own cells are in no group, and the legalizer treats regions as fences, so
@@ -468,7 +446,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
-detailed_placement -max_displacement {100 60}
+legalize -max_displacement {100 60}
 set moves [dict create]
 foreach inst [$block getInsts] {
   lassign [dict get $before [$inst getName]] x y
@@ -499,6 +477,13 @@ dict for {key entry} $moves {
 }
 close $report
 puts "place: [exec cat $reports/place_legalize.txt]"
+estimate_parasitics -placement
+puts [format "place: setup worst slack after legalization %.1f ps" [sta::worst_slack -max]]
+
+# Repair again the paths that legalization moved, and legalize the few changed cells
+repair_timing -setup -repair_tns 100 -max_passes 5
+join_regions
+legalize -max_displacement {100 60}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

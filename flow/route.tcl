@@ -1,6 +1,7 @@
 # Routing
 source flow/corners.tcl
 source flow/clock_plan.tcl
+source flow/legalize.tcl
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
@@ -36,7 +37,7 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 15
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corner_slack $reports/global_route_repair_timing.txt
