@@ -125,11 +125,11 @@ The block has two levels. The ingress lane ``crg_lane`` is a hardened partition,
      - 976
    * - reduced input (``u_reduced_input``)
      - veena_crg
-     - registers the beat at the pins
+     - registers the beat at the pins with its byte enables and variant-field flags, decoded from the byte count, half and segment
      - 725
    * - segment fold (``u_fold``)
      - veena_crg
-     - residue check, mask on segment 0, 256-bit XOR tree, :math:`x^{256}` combine, :math:`x^{-512(j+1)}` product from a 32-entry table
+     - residue check, mask on segment 0 and trim, 256-bit XOR tree, :math:`x^{256}` combine, :math:`x^{-512(j+1)}` product from a 32-entry table
      - 7,280
    * - slot store, each bank (``g_bank[n].u_bank``)
      - veena_crg
@@ -262,7 +262,7 @@ Verdict table
 
 The verdict table holds two flip-flops per slot, verdict seen and verdict bad. It is in flip-flops because all four lanes can post in one cycle, to any slot, which a single-port macro cannot take. Each lane has a posting port, and posts to one slot in one cycle are all recorded, the slot being bad if any of them is bad. The rows are clock gated.
 
-The verdict of a packet whose end beat is presented in cycle *n* is loaded into the lane's output register at edge *n* + 8, passes two transport stages at the top, and is posted in the table at edge *n* + 11. The completing segment whose second beat is presented in cycle *s* takes its slot's bits as they stand after edge *s* + 7 and clears them at edge *s* + 8, one edge after the bank's write-back, which keeps the clear off the macro read path. A post at the clearing edge wins over the clear, so a verdict posted at edge *s* + 8 or later stays for the slot's next use. At the ports a verdict therefore counts for a completion whose second beat is presented in cycle *n* + 4 or later. The outcome of every event that meets another on one slot is in the Veena-CRG interface, section Requests that meet on one resource.
+The verdict of a packet whose end beat is presented in cycle *n* is loaded into the lane's output register at edge *n* + 8, passes two transport stages (the second one inside each bank, next to its table), and is posted in the table at edge *n* + 11. The completing segment whose second beat is presented in cycle *s* takes its slot's bits as they stand after edge *s* + 7 and clears them at edge *s* + 8, one edge after the bank's write-back, which keeps the clear off the macro read path. A post at the clearing edge wins over the clear, so a verdict posted at edge *s* + 8 or later stays for the slot's next use. At the ports a verdict therefore counts for a completion whose second beat is presented in cycle *n* + 4 or later. The outcome of every event that meets another on one slot is in the Veena-CRG interface, section Requests that meet on one resource.
 
 Finalize and completion queue
 -----------------------------
@@ -342,7 +342,7 @@ Clocks, resets and modes
 
 The modes are func and shift, and both clocks run at 100 MHz in shift. The SDC clock names equal the port names. Timing is closed at the slow corner (SS, 0.63 V, 100 C) for setup and also at the fast corner (FF, 0.77 V, 0 C) for hold, with 5% OCV and an uncertainty of 30 ps for setup and 10 ps for hold.
 
-``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own clocks. Each is registered at its pin and passed through pipelined register stages, the last of them local to each region (the lanes register the second stage at their own pin). All flip-flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The release edge of every port is stated in the Veena-CRG interface, section Reset behaviour (DR-11).
+``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own clocks. Each is registered at its pin and passed through pipelined register stages, the last of them local to each region (the lanes register the second stage at their own pin, and each bank registers it once for its controller and once for each row of its verdict table). All flip-flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The release edge of every port is stated in the Veena-CRG interface, section Reset behaviour (DR-11).
 
 A core reset is a reset of the slice's core clock domain, which the reduction unit and the egress packetizer share (DR-9). It discards all slot state, verdicts, pipelines and the completion queue, starts the bank sweep, and leaves the ring node running. A ring reset alone drops the frame in flight and leaves the core unchanged. The crossbar is not in the core domain, so a lane would post the verdict of a packet of an old slot that starts after the release to that slot's next use. The integration assumptions therefore require the crossbar to discard, before the release, every unsent packet of a slot that was open at the reset.
 
@@ -436,7 +436,7 @@ The top counts each lane tile whole, because a tile holds its own cells at 50%. 
 Regions
 ~~~~~~~
 
-Coordinates are in um from the south-west corner. Each region is sized from its own cells at the synthesis. A west bank is sized at 75% with its two macros over the 42 um height of a macro. Finalize at 50% and the far banks share the south band. Its height is chosen so that together they fill the south edge from the west bank column to the east side, and it is at least a macro height and its halo. A far bank gives the halo over its macros' tops to the fold's band, so it is sized at 70%, which leaves its controller about as much room as a west bank's. Each region also holds its own stage of the core reset. The fold takes the band above them, and the ring region is as tall as its cells need at 50% between the west banks and the notch.
+Coordinates are in um from the south-west corner. Each region is sized from its own cells at the synthesis. A west bank is sized at 75% with its two macros over the 42 um height of a macro. Finalize at 50% and the far banks share the south band. Its height is chosen so that together they fill the south edge from the west bank column to the east side, and it is at least a macro height and its halo. A far bank gives the halo over its macros' tops to the fold's band and takes the most repair buffers on its long wires, so it is sized at 60%. Each region also holds its own stage of the core reset. The fold takes the band above them, and the ring region is as tall as its cells need at 50% between the west banks and the notch.
 
 The utilization below is from the placement in ``build/veena_crg`` (``build/crg_lane`` for the tile), with macros counted as placed area as section Floorplan check defines it. The top's core outside the lane column holds 7,000 um\ :sup:`2` of cells and 5,387 um\ :sup:`2` of macros in 22,650 um\ :sup:`2`, which is 54.7%. Placement adds taps, port buffers and repair to the synthesized cells.
 

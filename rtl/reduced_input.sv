@@ -28,7 +28,9 @@ module reduced_input (
   output logic [255:0] beat_data,
   output logic [15:0]  beat_residue,
   output logic         beat_half,
-  output logic [5:0]   beat_bytes,
+  output logic [5:0]   beat_count,
+  output logic [31:0]  beat_enable,
+  output logic [31:0]  beat_force,
   output logic [10:0]  beat_slot,
   output logic [4:0]   beat_segment,
   output logic         beat_last
@@ -42,6 +44,13 @@ module reduced_input (
   logic        arrival;
   logic [5:0]  demand;
   logic        room;
+  logic        open_full;
+  logic        first_full;
+  logic        segment_zero;
+  logic [5:0]  first_count;
+  logic [5:0]  second_count;
+  logic [31:0] first_enable;
+  logic [31:0] second_enable;
 
   assign accept = rs_valid && rs_ready;
 
@@ -53,11 +62,30 @@ module reduced_input (
     .gated_clk(beat_clock)
   );
 
+  // Decode the byte trim and the variant fields ahead of the beat register,
+  // so that the fold's first stage holds only its XOR tree. Half 1 takes
+  // the header kept from half 0.
+  assign first_full = rs_bytes == 6'd0 || rs_bytes >= 6'd32;
+  assign first_count = first_full ? 6'd32 : rs_bytes;
+  assign second_count = !open_full ? 6'd0 : (rs_bytes > 6'd32) ? 6'd32 : rs_bytes;
+  assign segment_zero = rs_half ? beat_segment == 5'd0 : rs_seg == 5'd0;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      first_enable[b] = !rs_last || 6'(b) < rs_bytes || rs_bytes == 6'd0 || rs_bytes > 6'd32;
+      second_enable[b] = !beat_last || (open_full && (6'(b) < rs_bytes || rs_bytes > 6'd32));
+    end
+  end
+
   always_ff @(posedge beat_clock) begin
     beat_data <= rs_data;
     beat_residue <= rs_residue;
     beat_half <= rs_half;
-    beat_bytes <= rs_bytes;
+    beat_count <= rs_half ? second_count : first_count;
+    beat_enable <= rs_half ? second_enable : first_enable;
+    for (int b = 0; b < 32; b++) begin
+      beat_force[b] <= segment_zero && (rs_half ? crg_pkg::VARIANT_MASK[256 + 8*b] : crg_pkg::VARIANT_MASK[8*b]);
+    end
   end
 
   // keep the header of half 0 for half 1
@@ -66,6 +94,7 @@ module reduced_input (
       beat_slot <= rs_slot;
       beat_segment <= rs_seg;
       beat_last <= rs_last;
+      open_full <= first_full;
     end
   end
 

@@ -11,7 +11,9 @@ module segment_fold #(
   input  logic [255:0] beat_data,
   input  logic [15:0]  beat_residue,
   input  logic         beat_half,
-  input  logic [5:0]   beat_bytes,
+  input  logic [5:0]   beat_count,
+  input  logic [31:0]  beat_enable,
+  input  logic [31:0]  beat_force,
   input  logic [10:0]  beat_slot,
   input  logic [4:0]   beat_segment,
   input  logic         beat_last,
@@ -42,17 +44,8 @@ module segment_fold #(
 
   localparam logic [1023:0] POSITION = position_weights();
   localparam logic [1023:0] SHIFT_ROWS = crg_pkg::mul_rows(crg_pkg::x_pow(256));
-  localparam logic [511:0] VARIANT_MASK = crg_pkg::VARIANT_MASK;
 
   logic         open_segment;
-  logic         open_full;
-  logic [5:0]   first_count;
-  logic [5:0]   second_count;
-  logic [5:0]   beat_count;
-  logic [31:0]  first_enable;
-  logic [31:0]  second_enable;
-  logic [31:0]  byte_enable;
-  logic [255:0] variant;
   logic [255:0] masked;
   logic [15:0]  residue;
 
@@ -89,27 +82,10 @@ module segment_fold #(
   logic [4:0]   stage3_segment;
   logic         stage3_last;
 
-  // clamp the byte counts
-  assign first_count = (beat_bytes == 6'd0 || beat_bytes > 6'd32) ? 6'd32 : beat_bytes;
-  assign second_count = !open_full ? 6'd0 : (beat_bytes > 6'd32) ? 6'd32 : beat_bytes;
-  assign beat_count = beat_half ? second_count : first_count;
-
-  // Zero the bytes after the end. Both halves are decoded straight from the
-  // byte count, to keep the decode short in front of the XOR tree.
+  // force the variant fields and zero the bytes after the end
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      first_enable[b] = 6'(b) < beat_bytes || beat_bytes == 6'd0 || beat_bytes > 6'd32;
-      second_enable[b] = open_full && (6'(b) < beat_bytes || beat_bytes > 6'd32);
-      byte_enable[b] = !beat_last || (beat_half ? second_enable[b] : first_enable[b]);
-    end
-  end
-
-  // force the variant fields of segment 0
-  assign variant = (beat_segment != 5'd0) ? '0 : beat_half ? VARIANT_MASK[511:256] : VARIANT_MASK[255:0];
-
-  always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      masked[8*b +: 8] = (beat_data[8*b +: 8] | variant[8*b +: 8]) & {8{byte_enable[b]}};
+      masked[8*b +: 8] = (beat_data[8*b +: 8] | {8{beat_force[b]}}) & {8{beat_enable[b]}};
     end
   end
 
@@ -132,12 +108,6 @@ module segment_fold #(
       if (beat_valid) begin
         open_segment <= !beat_half;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (beat_valid && !beat_half) begin
-      open_full <= first_count == 6'd32;
     end
   end
 

@@ -4,7 +4,7 @@ module slot_bank #(
   parameter int BANK = 0
 ) (
   input  logic             clk,
-  input  logic             reset_n,
+  input  logic             reset_stage_n,
   input  logic             test_mode,
 
   // folded segment
@@ -20,10 +20,10 @@ module slot_bank #(
   input  logic             sweep_busy,
   input  logic [7:0]       sweep_address,
 
-  // verdicts from the lanes
-  input  logic [3:0]       post_valid,
-  input  logic [3:0][10:0] post_slot,
-  input  logic [3:0]       post_bad,
+  // verdicts from the lanes, carried one stage
+  input  logic [3:0]       carry_valid,
+  input  logic [3:0][10:0] carry_slot,
+  input  logic [3:0]       carry_bad,
 
   // parity error injection
   input  logic             parity_inject,
@@ -114,10 +114,22 @@ module slot_bank #(
   logic             keep_word;
   logic             format_found;
 
+  logic             reset_n;
+  logic [3:0]       carry_local;
+  logic [3:0][7:0]  carry_address;
   logic [3:0]       post_local;
   logic [3:0][7:0]  post_address;
+  logic [3:0]       post_bad;
+  logic [15:0]      done_row;
+  logic [15:0]      done_column;
   logic             read_seen;
   logic             read_bad;
+
+  // take the bank's own reset stage
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= reset_stage_n;
+  end
 
   // take the segments of this bank
   always_ff @(posedge clk) begin
@@ -229,20 +241,35 @@ module slot_bank #(
   assign crc_write = merge_valid ? {parity_high, parity_low ^ inject, partial} : 34'd0;
   assign meta_write = {12'd0, merge_valid ? last_number : 5'd0, keep_word ? {format_flag, poison, last} : 3'd0, merge_valid ? length : 12'd0, keep_word ? bitmap : 32'd0};
 
-  // select the verdicts of this bank
+  // Register the verdicts of this bank next to its table. One copy for each
+  // bank keeps the wire to the far banks out of the table's decode.
   for (genvar p = 0; p < 4; p++) begin : g_post
-    assign post_local[p] = post_valid[p] && post_slot[p][10:8] == BANK_INDEX;
-    assign post_address[p] = post_slot[p][7:0];
+    assign carry_local[p] = carry_valid[p] && carry_slot[p][10:8] == BANK_INDEX;
+    assign carry_address[p] = carry_slot[p][7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      post_local <= '0;
+    end else begin
+      post_local <= carry_local;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    post_address <= carry_address;
+    post_bad <= carry_bad;
   end
 
   slot_verdicts u_verdicts (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_stage_n(reset_stage_n),
     .test_mode(test_mode),
     .post_valid(post_local),
     .post_address(post_address),
     .post_bad(post_bad),
-    .address(done_slot[7:0]),
+    .row_select(done_row),
+    .column_select(done_column),
     .clear_valid(done_valid),
     .read_seen(read_seen),
     .read_bad(read_bad)
@@ -259,6 +286,8 @@ module slot_bank #(
 
   always_ff @(posedge clk) begin
     done_slot <= {BANK_INDEX, merge_address};
+    done_row <= 16'd1 << merge_address[7:4];
+    done_column <= 16'd1 << merge_address[3:0];
     done_partial <= partial;
     done_length <= length;
     done_flags[0] <= poison;

@@ -2,7 +2,7 @@
 
 module slot_verdicts (
   input  logic            clk,
-  input  logic            reset_n,
+  input  logic            reset_stage_n,
   input  logic            test_mode,
 
   // posting ports, one per lane
@@ -10,8 +10,9 @@ module slot_verdicts (
   input  logic [3:0][7:0] post_address,
   input  logic [3:0]      post_bad,
 
-  // completed slot, read and cleared
-  input  logic [7:0]      address,
+  // completed slot, read and cleared, by one-hot row and column
+  input  logic [15:0]     row_select,
+  input  logic [15:0]     column_select,
   input  logic            clear_valid,
   output logic            read_seen,
   output logic            read_bad
@@ -20,10 +21,10 @@ module slot_verdicts (
   logic [15:0][3:0] port_row;
   logic [15:0][3:0] port_column;
   logic [15:0][3:0] bad_column;
-  logic [15:0]      clear_row;
-  logic [15:0]      clear_column;
   logic [255:0]     seen;
   logic [255:0]     bad;
+  logic [15:0]      picked_seen;
+  logic [15:0]      picked_bad;
 
   // decode the posting ports by row and by column
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -34,13 +35,10 @@ module slot_verdicts (
     end
   end
 
-  // Decode the clear, and clear every slot during reset instead of giving
-  // each flop a reset term. A post in the first reset cycle is wiped later.
-  assign clear_row = !reset_n ? 16'hFFFF : clear_valid ? (16'd1 << address[7:4]) : 16'd0;
-  assign clear_column = !reset_n ? 16'hFFFF : (16'd1 << address[3:0]);
-
   // one gated row of sixteen slots
   for (genvar row = 0; row < 16; row++) begin : g_row
+    logic        row_reset_n;
+    logic        row_clear;
     logic        row_enable;
     logic        row_clock;
     logic [15:0] row_seen;
@@ -49,7 +47,17 @@ module slot_verdicts (
     logic [15:0] bad_hit;
     logic [15:0] clear;
 
-    assign row_enable = |port_row[row] || clear_row[row];
+    // Give each row its own reset stage beside it. One stage for the whole
+    // table, spread over 512 flops, missed the period by 137 ps in bank 4.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      row_reset_n <= reset_stage_n;
+    end
+
+    // Clear every slot of the row during reset instead of giving each flop
+    // a reset term. A post in the first reset cycle is wiped later.
+    assign row_clear = clear_valid && row_select[row];
+    assign row_enable = |port_row[row] || row_clear || !row_reset_n;
 
     clock_gate u_gate (
       .clk(clk),
@@ -62,7 +70,7 @@ module slot_verdicts (
     for (genvar column = 0; column < 16; column++) begin : g_column
       assign hit[column] = |(port_row[row] & port_column[column]);
       assign bad_hit[column] = |(port_row[row] & bad_column[column]);
-      assign clear[column] = clear_row[row] && clear_column[column];
+      assign clear[column] = !row_reset_n || (row_clear && column_select[column]);
     end
 
     // post over clear, so that a verdict at the clearing edge stays
@@ -76,7 +84,16 @@ module slot_verdicts (
   end
 
   // read the completing slot
-  assign read_seen = seen[address];
-  assign read_bad = bad[address];
+  always_comb begin
+    picked_seen = '0;
+    picked_bad = '0;
+    for (int row = 0; row < 16; row++) begin
+      picked_seen = picked_seen | (seen[16*row +: 16] & {16{row_select[row]}});
+      picked_bad = picked_bad | (bad[16*row +: 16] & {16{row_select[row]}});
+    end
+  end
+
+  assign read_seen = |(picked_seen & column_select);
+  assign read_bad = |(picked_bad & column_select);
 
 endmodule

@@ -94,7 +94,6 @@ module veena_crg #(
   logic residue_reset_n;
   logic verdict_reset_n;
   logic ring_core_reset_n;
-  logic [BANKS-1:0] bank_reset_n;
 
   // lane outputs
   logic [3:0]       lane_vd_valid;
@@ -111,9 +110,6 @@ module veena_crg #(
   logic [3:0]       carry_valid;
   logic [3:0][10:0] carry_slot;
   logic [3:0]       carry_bad;
-  logic [3:0]       post_valid;
-  logic [3:0][10:0] post_slot;
-  logic [3:0]       post_bad;
 
   // residue retiming
   logic [3:0]       residue_valid;
@@ -124,7 +120,9 @@ module veena_crg #(
   logic [255:0] beat_data;
   logic [15:0]  beat_residue;
   logic         beat_half;
-  logic [5:0]   beat_bytes;
+  logic [5:0]   beat_count;
+  logic [31:0]  beat_enable;
+  logic [31:0]  beat_force;
   logic [10:0]  beat_slot;
   logic [4:0]   beat_segment;
   logic         beat_last;
@@ -189,13 +187,6 @@ module veena_crg #(
     residue_reset_n <= reset_stage_n;
     verdict_reset_n <= reset_stage_n;
     ring_core_reset_n <= reset_stage_n;
-  end
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
-    (* keep *)
-    always_ff @(posedge clk) begin
-      bank_reset_n[b] <= reset_stage_n;
-    end
   end
 
   // ingress lanes
@@ -318,24 +309,21 @@ module veena_crg #(
   assign rsd3_valid = residue_valid[3];
   assign rsd3_value = residue_value[3];
 
-  // Carry the verdicts east to the banks in two stages. The table takes them
-  // one edge after the stated posting edge and is read and cleared one edge
-  // after the completion, so that which completion takes a verdict is unchanged.
+  // Carry the verdicts east to the banks in two stages, the second inside
+  // each bank. The table takes them one edge after the stated posting edge and
+  // is read and cleared one edge after the completion, so that which
+  // completion takes a verdict is unchanged.
   always_ff @(posedge clk) begin
     if (!verdict_reset_n) begin
       carry_valid <= '0;
-      post_valid <= '0;
     end else begin
       carry_valid <= lane_vd_valid;
-      post_valid <= carry_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     carry_slot <= lane_vd_slot;
     carry_bad <= lane_vd_bad;
-    post_slot <= carry_slot;
-    post_bad <= carry_bad;
   end
 
   // count verdicts to slots that do not exist
@@ -368,7 +356,9 @@ module veena_crg #(
     .beat_data(beat_data),
     .beat_residue(beat_residue),
     .beat_half(beat_half),
-    .beat_bytes(beat_bytes),
+    .beat_count(beat_count),
+    .beat_enable(beat_enable),
+    .beat_force(beat_force),
     .beat_slot(beat_slot),
     .beat_segment(beat_segment),
     .beat_last(beat_last)
@@ -384,7 +374,9 @@ module veena_crg #(
     .beat_data(beat_data),
     .beat_residue(beat_residue),
     .beat_half(beat_half),
-    .beat_bytes(beat_bytes),
+    .beat_count(beat_count),
+    .beat_enable(beat_enable),
+    .beat_force(beat_force),
     .beat_slot(beat_slot),
     .beat_segment(beat_segment),
     .beat_last(beat_last),
@@ -434,7 +426,7 @@ module veena_crg #(
       .BANK(b)
     ) u_bank (
       .clk(clk),
-      .reset_n(bank_reset_n[b]),
+      .reset_stage_n(reset_stage_n),
       .test_mode(test_mode),
       .fold_valid(fold_valid),
       .fold_slot(fold_slot),
@@ -445,9 +437,9 @@ module veena_crg #(
       .fold_crc(fold_crc),
       .sweep_busy(sweep_busy),
       .sweep_address(sweep_address),
-      .post_valid(post_valid),
-      .post_slot(post_slot),
-      .post_bad(post_bad),
+      .carry_valid(carry_valid),
+      .carry_slot(carry_slot),
+      .carry_bad(carry_bad),
       .parity_inject(inject_armed),
       .parity_inject_used(bank_inject_used[b]),
       .done_valid(done_valid[b]),

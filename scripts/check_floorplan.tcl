@@ -178,10 +178,12 @@ puts [format "check: die %s, core %.1f um2%s" [format_box $die] [expr {$core_are
 set halo [expr {round(2.0 * $dbu)}]
 
 # Utilization bands in percent of placed area
-# Each region counts its own cells and the macros that stand in it.
+# Each region counts its own cells and the macros that stand in it. Banks 0 to 2 are the west banks, sized at
+# 75%, and the others the far banks, sized at 60%.
 set bands [dict create \
   core {45 60} \
-  bank {70 85} \
+  west_bank {70 85} \
+  far_bank {55 75} \
   finalize {45 60} \
   ring {45 60} \
   fold {0 60} \
@@ -246,7 +248,7 @@ if {$design eq "veena_crg"} {
       set boxes [lmap box [$region getBoundaries] {box_of $box}]
       set bank_macros {}
       if {[regexp {^bank_(\d+)$} $name -> bank]} {
-        set kind bank
+        set kind [expr {$bank < 3 ? "west_bank" : "far_bank"}]
         foreach inst $macros {
           if {[string match "g_bank\\\[$bank\\\].*" [bare [$inst getName]]]} {
             lappend bank_macros $inst

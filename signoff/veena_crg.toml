@@ -98,7 +98,7 @@ report = "build/signoff/crg_lane/report.json"
 
 # The chip feeds the block on its M9 straps at points 40 um apart in both directions. These are the strap
 # centres nearest to x = 20, 60, ... 300 um at y = 20, 60, 100 and 140 um, outside the notch, printed by
-# scripts/power_sources.tcl from the power grid of the 311.04 x 155.52 um outline. The straps are anchored at
+# scripts/power_sources.tcl from the power grid of the 313.20 x 156.60 um outline. The straps are anchored at
 # the lanes, so the points move only when the lane column or the strap pitch moves.
 [power]
 sources.VDD = [

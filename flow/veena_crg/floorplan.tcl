@@ -3,7 +3,7 @@
 # Gather the areas that size the floorplan
 set utilization 0.5
 set west_bank_utilization 0.75
-set far_bank_utilization 0.7
+set far_bank_utilization 0.6
 set macro_halo 2.0
 set margin 1.08
 set lanes [lsort [lmap inst [instances_of crg_lane] {$inst getName}]]
@@ -37,8 +37,9 @@ set height [snap_up [expr {sqrt(($lane_area + $placed_area / $utilization) / 1.5
 # Grow the L until the south edge holds finalize and the far banks and the fold fits above them
 # The west banks stand 42 um tall beside the lanes and must leave the residue registers room before the notch.
 # Finalize and the far banks share one height, chosen so that their widths fill the south edge up to the east
-# side, and the fold takes the band above them. A far bank loses the halo over its macros' tops to that band, so
-# it is sized at 70% to leave its controller as much room as a west bank's at 75%.
+# side, and the fold takes the band above them. A far bank is sized at 60%, below a west bank's 75%, because it
+# loses the halo over its macros' tops to that band, and because repair puts the most buffers on the far banks'
+# long wires. At 70% their cells moved 2 to 5 um on average in the last legalization.
 set west_bank_width [expr {$bank_area / $west_bank_utilization / $macro_height}]
 set south_start [expr {$margin + $lane_width + 1.0 + $west_bank_width + 1.0}]
 while {1} {
@@ -143,7 +144,7 @@ proc make_region {name boxes patterns} {
 set west_x [expr {$margin + $lane_width + 1.0}]
 for {set bank 0} {$bank < $west_banks} {incr bank} {
   place_bank $bank $west_x [expr {$margin + $bank * ($macro_height + $macro_halo)}] $west_bank_width $macro_height
-  make_region bank_$bank {} [list "g_bank\\\[$bank\\\].*" "bank_reset_n\\\[$bank\\\]*"]
+  make_region bank_$bank {} [list "g_bank\\\[$bank\\\].*"]
 }
 
 # Put finalize and the completion queue on the south edge between the bank groups, then the far banks side by side
@@ -154,7 +155,7 @@ make_region finalize [list [list $south_start $margin [expr {$south_start + $fin
 for {set bank $west_banks} {$bank < $banks} {incr bank} {
   set x [expr {$south_start + $finalize_width + ($bank - $west_banks) * $far_bank_width}]
   place_bank $bank $x $margin $far_bank_width $south_height
-  make_region bank_$bank {} [list "g_bank\\\[$bank\\\].*" "bank_reset_n\\\[$bank\\\]*"]
+  make_region bank_$bank {} [list "g_bank\\\[$bank\\\].*"]
 }
 
 # Put the fold under the notch's south edge
