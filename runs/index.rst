@@ -24,6 +24,11 @@ top first placement             veena_crg  e155666  placement         -485.6    
 top global place, test budgets  veena_crg  c1eebeb  global placement  -1,638.3  -3,604,978  3.1        n/a       n/a       8,903
 top second placement, 23:32     veena_crg  none     placement         -622.1    -17,400     19.5       n/a       n/a       not read
 top second placement            veena_crg  a917bba  placement         -558.6    -228,218    21.9       n/a       n/a       7,106
+top third placement             veena_crg  none     placement         -245.6    -112,905    18.3       n/a       n/a       7,060
+top fourth placement            veena_crg  none     placement         -262.4    -46,725     17.5       n/a       n/a       7,088
+top fifth placement             veena_crg  none     placement         -136.6    -27,337     36.3       n/a       n/a       7,071
+top sixth placement             veena_crg  51059b0  placement         +0.8      0           35.7       n/a       n/a       7,096
+lane fourth pass, routed        crg_lane   75832ba  route, GDS        +18.4     0           12.1       0         0 router  not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:

@@ -65,3 +65,71 @@ The trim mask of the last segment should therefore be decoded a cycle earlier, a
 The fold's units now sit together in the east half of their band (``doc/images/veena_crg_placed.png``), and the regions measure 7.1% (residue strip), 30.9% (fold), 51.3% (ring), 52.7% (finalize) and 74.2% to 80.0% (banks) on ``place_utilization.txt``.
 
 Not done: the scan shift simulation of the top's new chains did not build, because Verilator refuses an instance named like a net and the tree's buffers and nets shared names (fixed in commit after a917bba, not placed again). The top's placed timing target of -50 ps is open.
+
+Third placement: trim decode at the input register
+--------------------------------------------------
+
+The reduced input register now holds the beat's 32 byte enables, its 32 variant-field flags and its byte count, decoded from ``rs_bytes``, ``rs_half``, ``rs_seg`` and ``rs_last`` ahead of the register. The fold's first stage keeps one gate of masking in front of its XOR tree. The bench's ten runs print the same figures as before (segment interval 2, completion latency 15, residue latency 4) and the four-state simulation passes.
+
+The top was placed on the working tree after commit eb0d3e8 with this change alone (``make place LEVEL=veena_crg``, eight threads). The flow stopped after legalization on a report command with a wrong method, so its last steps were repeated in a session of their own from the saved repaired database, with the same commands. The fold's paths are gone from the failing list. All 300 worst endpoints now lie in bank 4's verdict table, fed from the top's second verdict transport stage::
+
+    Startpoint                           Endpoint                                                    Slack
+    post_valid[3]_reg/QN                 g_bank[4].u_bank.u_verdicts.g_row[14].row_bad[6]_reg/D      -245.55
+    g_bank[4].u_bank.done_slot[0]_reg/QN g_bank[4].u_bank.verdict_flags[1]_reg/D                     -238.75
+
+The post registers stood west of the banks and drove all six tables, so the far banks' decode sat behind about 200 um of wire. The read of a completing slot's flags ran through a 256-to-1 multiplexer from the binary slot address.
+
+Fourth placement: verdict registers in each bank
+------------------------------------------------
+
+Each bank now registers the carried verdicts next to its own table, with its bank match decoded ahead of the register, and keeps the completing slot's row and column as one-hot registers beside ``done_slot``. The table reads and clears through them. The posting edge and the clearing edge are unchanged, so the interface's verdict timing stands. The ten bench runs print the same figures, and the four-state simulation passes.
+
+Repair reached -7.8 ps, and the placed result was -262.4 ps. The displacement report of this run (``reports/place_legalize.txt``) showed the cause:
+
+=========  =======  =======  =========  =======
+Region     Cells    Moved    Mean (um)  Largest
+=========  =======  =======  =========  =======
+bank_3     4,969    4,671    5.00       43.0
+bank_4     4,967    4,750    5.30       18.0
+finalize   8,744    8,014    5.50       22.5
+fold       9,589    517      0.02       7.9
+bank_0     4,822    788      0.24       8.1
+=========  =======  =======  =========  =======
+
+The detailed placer legalizes the members of each region first. When one member finds no free site near it, the placer takes up every member of that region and places them again from the region's edges (``placeGroups2`` and ``brickPlace2`` in OpenROAD's detailed placer, read in its source). The south band's regions, where repair had put most of its buffers, were laid out anew in this way.
+
+Legalization after repair therefore runs with the regions lifted (``flow/legalize.tcl``), and each cell then joins the region that it stands in. Repeated on the same repaired database, the regions moved 0.01 to 2.0 um on average and the placed slack was -91.6 ps (TNS -6.6 ns), with the worst paths from bank 4's reset stage and post registers into its table. Two further changes follow from that: the far banks are sized at 60% rather than 70%, which makes the south band 5 um taller on the same outline, and a second, shorter repair runs after the first legalization, followed by a second legalization with the regions lifted.
+
+Fifth placement: lifted legalization and far banks at 60%
+---------------------------------------------------------
+
+With the legalization change, the second repair and the far banks at 60% (commit 75832ba's flow, with the RTL of the fourth placement), repair reached -103.7 ps, the first legalization left -176.9 ps, and the second repair and legalization gave -136.6 ps (TNS -27.3 ns). The far banks' cells moved 0.56 and 1.63 um on average. Every failing endpoint now starts at one register, bank 4's reset stage, and ends in bank 4's verdict table::
+
+    0.0    0.0 ^ bank_reset_n[4]_reg/CLK (SDFHx1_ASAP7_75t_R)
+    2.8   94.9 v bank_reset_n[4]_reg/QN (SDFHx1_ASAP7_75t_R)
+    ...
+   42.3  792.6 v place5727/Y (BUFx12f_ASAP7_75t_L)
+         887.7 v g_bank[4].u_bank.u_verdicts.g2134/A2 (AOI21x1_ASAP7_75t_L)
+        1063.5 ^ g_bank[4].u_bank.u_verdicts.g_row[0].row_seen[12]_reg/D (SDFHx1_ASAP7_75t_R)
+        -136.6   slack (VIOLATED)
+
+The table clears all 512 flags during reset, so its one reset stage fans out through the clear decode to every row, and the path holds 12 buffers and inverters and a gate of the clear decode before the four gates of the flag's own logic.
+
+Sixth placement: a reset stage for each table row
+-------------------------------------------------
+
+Each bank now takes the second reset stage and registers it once for its controller and once for each of its 16 table rows, kept apart in synthesis. A row's stage drives only its own 16 slots' clear and its clock gate's enable. The release edges are those of a single third stage, the bench's ten runs print the same figures, and the four-state simulation passes.
+
+=================================  ============  ============  ============
+Figure                             Fourth        Fifth         Sixth
+=================================  ============  ============  ============
+setup WNS after repair (ps)        -7.8          -103.7        +0.1
+setup WNS after legalization (ps)  -262.4        -176.9        -65.9
+setup WNS placed, SS (ps)          -262.4        -136.6        +0.8
+setup TNS placed (ns)              -46.7         -27.3         0
+hold WNS, ideal clock (ps)         +17.5         +36.3         +35.7
+cells                              49,988        49,872        50,989
+LVT / SLVT cells                   617 / 0       1,671 / 0     398 / 0
+=================================  ============  ============  ============
+
+The sixth placement meets the period on the estimated wires at the slow corner with ideal clocks. The outline is 313.20 x 156.60 um, the chains hold at most 664 flops, and the floorplan check passes all 27 of its checks once its band for the far banks follows their 60% sizing (55% to 75%, measured 62.0% and 62.4%). The layout picture is ``doc/images/veena_crg_placed.png``.
