@@ -147,7 +147,10 @@ foreach inst [$block getInsts] {
 }
 set macro_clocks {}
 set macro_pins {}
-foreach pair [macro_clock_pins] {
+if {![info exists hang_macros]} {
+  set hang_macros 1
+}
+foreach pair [expr {$hang_macros ? [macro_clock_pins] : {}}] {
   lassign $pair inst pin
   dict set macro_clocks $inst [get_name [lindex [get_property $pin clocks] 0]]
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
@@ -671,7 +674,10 @@ puts "cts: [exec cat $reports/cts_clock_before_repair.txt]"
 # Hold gets a margin for the difference between estimated and extracted wires, and for flat timing across the
 # hierarchy, which reads hold inside a block a few ps worse than the block alone.
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 15
+# Go on when hold repair runs out of buffers (RSZ-0060), so that the misses are reported and judged
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
+  puts "cts: hold repair stopped: $message"
+}
 legalize
 check_placement -verbose
 estimate_parasitics -placement

@@ -35,7 +35,10 @@ puts "route: after global routing\n[exec cat $reports/global_route_timing.txt]"
 # Repair what the routed wires break, and route the changed nets again
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 15
+# Go on when hold repair runs out of buffers (RSZ-0060), so that the misses are reported and judged
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
+  puts "route: hold repair stopped: $message"
+}
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

@@ -12,3 +12,8 @@ set trunk_taps {clk 12}
 # Leave the clock gates to the tree builder as sinks of the taps' trees
 # Hung afterwards one at a time, the gates that are planned ahead of every tree net near them load the root.
 set hang_gates 0
+
+# Leave the macros and lanes to the tree builder as sinks of the taps' trees
+# Hanging each one on the built tree queries the timing a few hundred times. At the top each query takes
+# seconds, and the first pass had not hung its 14 macros after 50 minutes.
+set hang_macros 0
