@@ -1,7 +1,7 @@
 Veena-CRG integration notes
 ===========================
 
-Veena-CRG is delivered as a hardened block for one reduction slice, and you place it sixteen times, once per slice. It has 1,280 output slots and contains 14 SRAM macros, a 64x64 register file in each of its four ingress lanes and five 256x34 and five 256x64 macros in its slot store. Its outline is an L, a box twice as wide as it is tall with the north-east quarter notched. The trial synthesis sizes the box at 309.96 x 154.98 um and the notch at 154.98 x 77.49 um (Veena-CRG specification, section Floorplan). The outline joins the block's sign-off limits at RTL freeze, and the LEF abstract of the routed block gives the figures to use.
+Veena-CRG is delivered as a hardened block for one reduction slice, and you place it sixteen times, once per slice. It has 1,280 output slots and contains 14 SRAM macros, a 64x64 register file in each of its four ingress lanes and five 256x34 and five 256x64 macros in its slot store. Its outline is an L, a box twice as wide as it is tall with the north-east quarter notched. At RTL freeze the box is 313.20 x 156.60 um and the notch 156.60 x 78.30 um, so the block covers 36,785 um\ :sup:`2` (Veena-CRG specification, sections Floorplan and RTL freeze). Take the exact outline from the LEF abstract of the routed block.
 
 Neighbours
 ----------
@@ -41,34 +41,34 @@ The pins are grouped by edge as the Veena-CRG specification, section Pins and ed
      - ingress lanes 0 to 3
      - 1,128
      - M4, M6
-     - level with each lane's own pins, lane 0 from y 115.1 to 150.0 down to lane 3 from y 5.0 to 39.9
+     - level with each lane's own pins, lane 0 from y 115.9 to 150.9 down to lane 3 from y 5.8 to 40.7
    * - west
      - ``clk``, ``rst_n``
      - 2
      - M4, M6
-     - y 76.67 and 78.29, in the gap between lanes 1 and 2
-   * - notch west (x 154.98)
+     - y 77.48 and 79.12, in the gap between lanes 1 and 2
+   * - notch west (x 156.60)
      - residues of lanes 0 to 3
      - 68
      - M4, M6
-     - y 79.9 to 140.5
-   * - notch south (y 77.49)
+     - y 80.8 to 142.4
+   * - notch south (y 78.30)
      - reduced stream
      - 298
      - M5, M7
-     - x 157.2 to 307.7
+     - x 158.9 to 310.9
    * - south
      - completion
      - 49
      - M5, M7
-     - x 146.5 to 201.8
+     - x 147.5 to 195.3
    * - north
      - register ring, ``ring_clk``, ``ring_rst_n``, test
      - 54
      - M5, M7
-     - x 89.4 to 152.4
+     - x 89.5 to 154.0
 
-The west edge holds 1,130 of the block's pins, so the crossbar's wiring needs room in front of that edge. Each lane's 282 pins alternate between M4 and M6. In the trial placement (``build/veena_crg``) the residue and reduced-stream pins have their positions along the edge as in the table, but they stand on the outer edges of the box inside the notch, and the floorplan check fails them. Take pin positions from the LEF abstract of the routed block.
+The west edge holds 1,130 of the block's pins, so the crossbar's wiring needs room in front of that edge. Each lane's 282 pins alternate between M4 and M6. The positions are pin centres of the placement at RTL freeze (commit 51059b0). Take the exact pin shapes from the LEF abstract of the routed block.
 
 Clock and reset
 ---------------

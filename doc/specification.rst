@@ -427,18 +427,18 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is an L: a box twice as wide as it is tall, with its north-east quarter removed for the reduction unit's operand buffer. It is sized by the floorplan script from the synthesized netlist after the scan swap, at 50% starting utilization with macros counted as placed area. The figures below are those of the trial synthesis at 1,280 slots (``build/crg_lane`` and ``build/veena_crg``).
+The outline is an L: a box twice as wide as it is tall, with its north-east quarter removed for the reduction unit's operand buffer. It is sized by the floorplan script from the synthesized netlist after the scan swap, at 50% starting utilization with macros counted as placed area. The figures below are those of the synthesis at RTL freeze, at 1,280 slots (commit 51059b0, ``make place LEVEL=veena_crg``).
 
 The lane tile is sized first. Its height is fixed at 35.64 um, which is 132 rows, so that the four tiles and the 3.24 um gap between lanes 1 and 2 come to 145.8 um, a whole number of rows. The lane's 1,255 um\ :sup:`2` of cells and its 234 um\ :sup:`2` context macro need 2,978 um\ :sup:`2` at 50%, which is 84.9 um of width over the 35.1 um of rows. With the core's margins of 1.62 um, rounded up to a 0.432 um grid, the tile is 86.83 x 35.64 um.
 
-The top counts each lane tile whole, because a tile holds its own cells at 50%. The top's 6,397 um\ :sup:`2` of cells and 5,387 um\ :sup:`2` of bank macros need 23,566 um\ :sup:`2` at 50%, and the four tiles add 12,379 um\ :sup:`2`. The L is three quarters of a box of *2h* by *h*, so 1.5 *h*\ :sup:`2` = 35,945 um\ :sup:`2` gives *h* = 154.8 um, which is rounded up to 154.98 um on a two-row grid. The box is 309.96 x 154.98 um, and the notch is x 154.98 to 309.96, y 77.49 to 154.98. The flow makes the L taller if the south edge cannot hold finalize and the far banks with the fold above them, which was not needed here. The lane column is centred on the west edge and takes 145.8 um of its 154.98 um.
+The top counts each lane tile whole, because a tile holds its own cells at 50%. The top's 6,575 um\ :sup:`2` of cells and 5,387 um\ :sup:`2` of bank macros need 23,924 um\ :sup:`2` at 50%, and the four tiles add 12,379 um\ :sup:`2`. The L is three quarters of a box of *2h* by *h*, so 1.5 *h*\ :sup:`2` = 36,303 um\ :sup:`2` gives *h* = 155.6 um, which is rounded up to 156.06 um on a two-row grid. The flow makes the L taller until the south edge holds finalize and the far banks with the fold above them and the west bank column ends before the notch, which added one step of 0.54 um here. The box is 313.20 x 156.60 um (49,047 um\ :sup:`2`), and the notch is x 156.60 to 313.20, y 78.30 to 156.60, so the die is 36,785 um\ :sup:`2` and its core 35,775 um\ :sup:`2`. The lane column is centred on the west edge and takes 145.8 um of its 156.60 um.
 
 Regions
 ~~~~~~~
 
 Coordinates are in um from the south-west corner. Each region is sized from its own cells at the synthesis. A west bank is sized at 75% with its two macros over the 42 um height of a macro. Finalize at 50% and the far banks share the south band. Its height is chosen so that together they fill the south edge from the west bank column to the east side, and it is at least a macro height and its halo. A far bank gives the halo over its macros' tops to the fold's band and takes the most repair buffers on its long wires, so it is sized at 60%. Each region also holds its own stage of the core reset. The fold takes the band above them, and the ring region is as tall as its cells need at 50% between the west banks and the notch.
 
-The utilization below is from the placement in ``build/veena_crg`` (``build/crg_lane`` for the tile), with macros counted as placed area as section Floorplan check defines it. The top's core outside the lane column holds 7,000 um\ :sup:`2` of cells and 5,387 um\ :sup:`2` of macros in 22,650 um\ :sup:`2`, which is 54.7%. Placement adds taps, port buffers and repair to the synthesized cells.
+The utilization below is from the same placement (``make check-floorplan``), with macros counted as placed area as section Floorplan check defines it. The top's core outside the lane column holds 7,097 um\ :sup:`2` of cells and 5,387 um\ :sup:`2` of macros in 23,397 um\ :sup:`2`, which is 53.4%. Placement adds taps, port buffers and repair to the synthesized cells.
 
 .. list-table::
    :header-rows: 1
@@ -449,35 +449,35 @@ The utilization below is from the placement in ``build/veena_crg`` (``build/crg_
      - Contents
      - Utilization
    * - lanes
-     - x 1.08 to 87.91, lane 0 at the north, lane 3 at y 4.59, gap y 75.87 to 79.11
+     - x 1.08 to 87.91, lane 0 at the north, lane 3 at y 5.40, gap y 76.68 to 79.92
      - ``crg_lane`` tiles, context macro on the tile's east side with its pins facing west
-     - 53.1% in each tile
+     - 52.8% in each tile
    * - west banks
-     - x 88.91 to 144.90, y 1.08 to 131.08
+     - x 88.91 to 146.01, y 1.08 to 131.08
      - banks 0 to 2, stacked 44 um apart, bank 0 at the south
-     - 75.0% to 75.1%
+     - 76.0% to 77.1%
    * - finalize
-     - x 145.90 to 202.33, y 1.08 to 45.63
+     - x 147.01 to 195.77, y 1.08 to 52.65
      - finalize, completion queue, completion pins
-     - 50.1%
+     - 51.9%
    * - far banks
-     - x 202.33 to 308.88, y 1.08 to 45.63
+     - x 195.77 to 312.12, y 1.08 to 52.65
      - banks 3 and 4, side by side on the south edge
-     - 74.4%
+     - 62.0% and 62.4%
    * - fold
-     - x 154.98 to 308.88, y 45.63 to 76.41
+     - x 156.60 to 312.12, y 52.65 to 77.22
      - reduced input, residue check, segment fold
-     - 25.3%
+     - 34.7%
    * - residue retiming
-     - x 145.90 to 153.90, y 77.49 to 139.94
+     - x 147.52 to 155.52, y 78.30 to 141.83
      - residue output registers, along the notch's west edge
-     - 5.0%
+     - 6.5%
    * - ring
-     - x 88.91 to 153.90, y 140.94 to 153.90
+     - x 88.91 to 155.52, y 142.83 to 155.52
      - ring node and register file
-     - 49.3%
+     - 50.6%
 
-A bank is a 256x64 macro mirrored on the west, its controller and verdict rows, and a 256x34 macro on the east, so both macros face their pins to the controller. The macros and their 2 um halos take 16.72 + 8.93 + 4 x 2 = 33.65 um of the bank's width, which leaves the controller a strip of 22.34 um in the west column. The flow's own report (``place_utilization.txt``) counts the cells of that strip alone, which stand at 73% of it in the west column and at 81% in the far leg.
+A bank is a 256x64 macro mirrored on the west, its controller and verdict rows, and a 256x34 macro on the east, so both macros face their pins to the controller. The macros and their 2 um halos take 16.72 + 8.93 + 4 x 2 = 33.65 um of the bank's width, which leaves the controller a strip of 23.45 um in the west column. A far bank is 58.18 um wide, and the 51.57 um south band leaves it 7.57 um of rows above its macros' halo.
 
 Data flows from the west edge through the lanes, and the verdicts travel east to the banks. The reduced stream enters on the notch's south edge, and the fold's results travel west and south to the banks. The far banks are the macros farthest from the clock pin and set the longest clock branch.
 
@@ -496,9 +496,12 @@ Floorplan check
    * - core of each level
      - 50%
      - 45% to 60%
-   * - bank
-     - 75% west, 70% far
+   * - west bank
+     - 75%
      - 70% to 85%
+   * - far bank
+     - 60%
+     - 55% to 75%
    * - finalize, ring
      - 50%
      - 45% to 60%
@@ -662,4 +665,29 @@ Budgets
 RTL freeze
 ----------
 
-The design is not yet frozen. ``SLOTS`` is 1,280, set by the trial synthesis (section RTL size), and the die size, the region sizes and the chain lengths follow from the same synthesis. The outline joins the sign-off limits at RTL freeze.
+The RTL is frozen at commit 51059b0, whose top placement met the period at the slow corner (runs/top-placement.rst, sixth placement). A later RTL change needs a reason from a report, a review or a failing test, and is made as an ECO where the design has been signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - At RTL freeze
+   * - ``SLOTS``
+     - 1,280, in five banks of 256 (section RTL size)
+   * - cells of the lane at synthesis
+     - 8,157
+   * - cells of the top at synthesis
+     - 43,639, of which 4 are the lane instances
+   * - cells of the block
+     - 76,263 (the top's 43,635 and four lanes)
+   * - die bounding box
+     - 313.20 x 156.60 um, 49,047 um\ :sup:`2`
+   * - die (the L)
+     - 36,785 um\ :sup:`2`, notch x 156.60 to 313.20, y 78.30 to 156.60
+   * - core
+     - 35,775 um\ :sup:`2`, of which the lane column takes 12,379 um\ :sup:`2`
+   * - lane tile
+     - 86.83 x 35.64 um
+
+The figures come from ``make place LEVEL=veena_crg`` at that commit, from ``build/veena_crg/reports/synth_units.txt`` and ``make check-floorplan``. The outline is not yet among the sign-off limits in signoff/veena_crg.limits.toml.
