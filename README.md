@@ -4,42 +4,42 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after placement](doc/images/veena_crg_placed.png)
 
-The design is **not signed off**. The lane is routed, and on its new power grid it passes every sign-off check but its static drop (0.92% against its 0.5% share), and the top is placed on the designed floorplan with its placed timing still 558.6 ps short of the period. The top has not been taken through the clock tree and routing. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slots, lane 8,157 cells, top 43,639, block 76,263 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane's last whole sign-off run (commit 405311d) passed every check but its static drop, and the lane routed again at 75832ba is being signed off anew. The top's placement meets the period at the slow corner. Its first clock tree misses the clock plan (insertion and skew over their limits, lane clock pins up to 103 ps late), and the top's routing and sign-off are the work in progress. What is open stands in `signoff/pending` with its figure or reason.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Segment interval (sustained workload) | at most 2.0 cycles | 2 | `signoff --only bench,mutants`, build/bench-mutants | fc4567d |
+| Segment interval (sustained workload) | at most 2.0 cycles | 2 | `signoff --only bench,mutants`, build/bench-mutants; the same figure from a local Verilator build of the bench at 51059b0 | fc4567d |
 | Completion latency | at most 18 cycles | 15 | same | fc4567d |
 | Residue latency | at most 4 cycles | 4 | same | fc4567d |
 | Mutants caught | bars of the limits | passes, 26 of 30 and 20 of 20 control | same | fc4567d |
 | Coverage of the top's bench | bars of the limits | 100% of lines and branches | `signoff --only coverage`, build/bench-coverage | fc4567d |
-| Block size | about 50,000 cells | 75,039 at synthesis (top 42,419 with the four lane instances, lane 8,156) at 1,280 slots | `make synth`, runs/trial-synthesis.rst | a917bba |
-| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +17.2 ps | `make lane-backend` and `signoff run signoff/crg_lane.toml`, runs/lane-third-pass.rst | 405311d |
-| Lane hold at FF | slack at least 0 | +11.1 ps | same | 405311d |
-| Lane clock insertion / skew | 350 ps / 80 ps | 170.4 ps mean / 21.3 ps at SS | flow report of the routed lane | 405311d |
-| Lane context macro clock pins | within 25 ps of plan | 16.4 ps at SS, 4.1 ps at FF | same | 405311d |
+| Block size | about 50,000 cells | 76,263 at synthesis (top 43,639 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | 51059b0 |
+| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +18.4 ps (flow, extracted) | `make lane-backend`, runs/index.rst | 75832ba |
+| Lane hold at FF | slack at least 0 | +12.1 ps (flow, extracted) | same | 75832ba |
+| Lane clock insertion / skew | 350 ps / 80 ps | 171.4 ps mean / 21.0 ps at SS | flow report of the routed lane | 75832ba |
+| Lane context macro clock pins | within 25 ps of plan | 15.8 ps at SS, 3.6 ps at FF | same | 75832ba |
 | Hold buffers (lane) | under 10% of cell area | 4.32% | scripts/cell_budgets.tcl on the routed lane | 405311d |
-| SLVT share | at most 25% of cells | 0% at both levels | same, with the placed top | 405311d, a917bba |
+| SLVT share | at most 25% of cells | 0% at both levels | place_utilization.txt | 51059b0 |
 | Lane static IR drop | 0.5% | 0.683% VDD, 0.924% VSS on the new grid (26.8% on the old one) | `signoff run signoff/crg_lane.toml`, runs/lane-third-pass.rst | 405311d |
 | Lane DRC | no class beyond a stock block's | passes, 13,163 markers in 20 stock classes only | `signoff --only drc,grid,routing`, runs/lane-third-pass.rst | 405311d |
-| Top setup at placement, SS | no worse than -50 ps | -558.6 ps | `make place LEVEL=veena_crg`, runs/top-placement.rst | a917bba |
-| Top floorplan and scan targets | scripts/check_floorplan.tcl | 27 of 27 pass, chains at most 637 flops | `make check-floorplan LEVEL=veena_crg` | a917bba |
-| Top static IR drop, clock report, flat timing | 2.5%, 350/80/25 ps, slack at least 0 | not measured, the top is not routed | | |
-
-The outline at this synthesis is an L in a box of 311.04 x 155.52 um (48,373 um2) with a notch of 155.52 x 77.76 um, so the die is 36,280 um2 and its core 35,277 um2 (`build/veena_crg/reports/floorplan.txt` of the second top placement).
+| Top setup at placement, SS | no worse than -50 ps | +0.8 ps, TNS 0 (ideal clocks) | `make place LEVEL=veena_crg`, runs/top-placement.rst | 51059b0 |
+| Top floorplan and scan targets | scripts/check_floorplan.tcl | 27 of 27 pass, chains at most 665 flops | `make check-floorplan LEVEL=veena_crg` | 51059b0 |
+| Top scan shift | every chain shifts | 16 chains, 10,090 flops, pass | `make scan-shift` | 51059b0 |
+| Top clock insertion / skew at SS | 350 ps / 80 ps | 434.0 ps mean, 540.6 ps max / 150.4 ps, before repair | `make top-backend`, cts_clock_before_repair.txt | 7938882 |
+| Top macro and lane clock pins | within 25 ps of plan | up to 102.9 ps late (lanes), 68.9 ps (far banks) | same | 7938882 |
+| Top static IR drop, flat timing | 2.5%, slack at least 0 | not measured, the top is not routed | | |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views, and the top's floorplan, scan chains and test-enable trees.
+Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views, the top's floorplan, placement timing, scan chains and their shift.
 
 Open:
-- The top's placed timing: its worst path is the fold's byte-trim decode in front of its XOR tree (runs/top-placement.rst), which the RTL should decode a cycle earlier.
-- The top's clock tree, routing, GDS and views, and so every layout and timing check of the top, the flat timing, the clock report of the block and the top's drop.
-- The new power grid has not been run at the top. The top's drop feed points in signoff/veena_crg.toml were taken on the first outline and must be taken again.
-- The scan shift simulation of the top's new chains, which did not build on the second placement.
-- RTL freeze is not declared, because the top's placed timing may still call for an RTL change.
+- The top's clock tree: the taps' trees leave the registers at 434 ps on average, the gated verdict rows behind their clock gates, and the lanes and far banks late, so hold repair ran out of buffers (RSZ-0060 after 7,828). The next pass needs a shallower tree, the gates hung early as in the lane, and a faster way to hang the macros and lanes.
+- The top's routing, GDS and views, and so every layout and timing check of the top, the flat timing, the block's clock report and the top's drop.
+- The lane's static drop, for which a floorplan choice (the context macro nearer a feed point) is the remaining attempt.
+- CI time: the three Verilator bench builds take most of it, because Verilator inlines the testbench's helpers into one C++ function of about 256,000 lines.
 
 ## Using the repository
 
