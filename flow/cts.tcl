@@ -669,6 +669,47 @@ estimate_parasitics -placement
 set main_clock [get_name [lindex [all_clocks] 0]]
 report_clock_plan $reports/cts_clock_before_repair.txt $main_clock
 puts "cts: [exec cat $reports/cts_clock_before_repair.txt]"
+write_db $out_dir/cts_tree.odb
+
+# Report the register arrivals by region, behind a clock gate or not, before repair
+set groups [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock $main_clock -edge_triggered] -filter "is_clock"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set group [$inst getGroup]
+  set key [expr {$group eq "NULL" ? "outside" : [[$group getRegion] getName]}]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set gated ungated
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gated gated
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  dict lappend groups "$key $gated" [pin_arrival $pin $main_clock slow]
+}
+set report [open $reports/cts_tree_arrivals.txt w]
+puts $report [format "%-22s %6s %8s %8s %8s" "registers at SS" count min mean max]
+foreach key [lsort [dict keys $groups]] {
+  set times [lsort -real [dict get $groups $key]]
+  set total 0.0
+  foreach time $times {
+    set total [expr {$total + $time}]
+  }
+  puts $report [format "%-22s %6d %8.1f %8.1f %8.1f" $key [llength $times] [lindex $times 0] \
+    [expr {$total / [llength $times]}] [lindex $times end]]
+}
+close $report
+puts "cts: [exec cat $reports/cts_tree_arrivals.txt]"
 
 # Repair setup and hold at both corners
 # Hold gets a margin for the difference between estimated and extracted wires, and for flat timing across the

@@ -29,6 +29,7 @@ top fourth placement            veena_crg  none     placement         -262.4    
 top fifth placement             veena_crg  none     placement         -136.6    -27,337     36.3       n/a       n/a       7,071
 top sixth placement             veena_crg  51059b0  placement         +0.8      0           35.7       n/a       n/a       7,096
 lane fourth pass, routed        crg_lane   75832ba  route, GDS        +18.4     0           12.1       0         0 router  not read
+top first clock tree            veena_crg  7938882  clock tree        n/a       n/a         -145.6     n/a       n/a       not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -40,5 +41,6 @@ Records:
 - runs/lane-second-pass.rst: the lane routed again with the fixed stitcher, and its drop.
 - runs/lane-power-grid.rst: the grid variants judged by their drop, and the rail-following M8 straps.
 - runs/lane-third-pass.rst: the lane routed on the new grid.
+- runs/top-clock-tree.rst: the top's first clock tree, its arrivals and why hold repair could not close it.
 
 runs/signoff.csv holds the main figures of the lane's last whole sign-off run, written by ``signoff run signoff/crg_lane.toml --record`` (commit 405311d), which its record check compares with later runs.
