@@ -58,11 +58,13 @@ Diagnosis
 
 The skew of 150 ps and the late lanes make thousands of hold misses at the ports and at the lane boundary, which no amount of hold buffering repairs in place.
 
+One variant was tried on the same placement, from a copy of the clock tree script that stops after this report: a trunk with a repeater every 50 um and at most three loads a net. It built 8 repeaters in place of 2 and raised the registers to 487.0 ps mean (max 592.2, skew 147.0), so the spread of the root net is not the main cost, and the variant was not kept. The stages themselves are: 166 ps to the port buffer's output, about 40 ps a repeater, 21 to 29 ps a tap and 75 to 100 ps in each tap's tree.
+
 What the next pass needs
 ------------------------
 
 - A buffer at the clock pin, where the lane gap is given rows for it, or a trunk wire on M7 from the pin, so that the tree starts within a few tens of ps of the port.
-- A trunk that is a chain of repeaters with each tap on a short stub, so that no net of the trunk spans the block.
+- Fewer stages between the port buffer and the registers: taps driven straight from a trunk wire on M7 with a wide rule, and the taps' own trees kept to two levels.
 - The clock gates hung on the tree ahead of the ungated registers, as in the lane, and the fold's beat gate split so that no gate drives 313 flops alone.
 - Macro and lane pins hung on the tree with a method whose cost does not grow with the design, for example from the tree nets' own arrivals and a table of delay cells measured once.
 
