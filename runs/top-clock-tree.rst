@@ -52,7 +52,7 @@ Diagnosis
 ---------
 
 - The port buffer stands east of the lane column, 110 um from the clock pin, because the gap between lanes 1 and 2 holds no rows. The port's own driver takes 112 ps to reach it.
-- The port buffer's net has eight loads, the first repeater and every tap near the root among them, spread over about 200 um. Its wire puts 126 ps between the buffer and a tap 23 um away, and every tap waits for the slowest load of its net. The taps then reach their registers 75 to 100 ps later, so the ungated registers arrive at 400 to 450 ps against the plan's 290 ps.
+- The port buffer's net has eight loads, the first repeater and every tap near the root among them, spread over about 200 um. The buffer drives the whole net's wire, so even a tap 23 um away sees its input 126 ps after the buffer's output. The taps then reach their registers 75 to 100 ps later, so the ungated registers arrive at 400 to 450 ps against the plan's 290 ps.
 - The clock gates are sinks of the taps' trees, so their registers arrive one gate and one tree later: 30 to 50 ps in the banks and finalize, and 117 ps behind the fold's single beat-register gate with 313 flops.
 - The lanes and banks take whatever the tree builder gives them, and the lanes' clock pins land 60 to 103 ps after their plan.
 
