@@ -132,4 +132,11 @@ cells                              49,988        49,872        50,989
 LVT / SLVT cells                   617 / 0       1,671 / 0     398 / 0
 =================================  ============  ============  ============
 
-The sixth placement meets the period on the estimated wires at the slow corner with ideal clocks. The outline is 313.20 x 156.60 um, the chains hold at most 664 flops, and the floorplan check passes all 27 of its checks once its band for the far banks follows their 60% sizing (55% to 75%, measured 62.0% and 62.4%). The layout picture is ``doc/images/veena_crg_placed.png``.
+The sixth placement meets the period on the estimated wires at the slow corner with ideal clocks. Its worst path is now the decode that moved ahead of the reduced input register, from the pin through 400 ps of input budget::
+
+    Startpoint: rs_bytes[3] (input port clocked by clk)
+    Endpoint: u_reduced_input.beat_enable[24]_reg
+     1   25.2  199.4  115.2  515.2 ^ rs_bytes[3] (in)
+                0.8   slack (MET)
+
+That margin is thin, and the routed timing will show whether the input register's decode must give up a gate. The outline is 313.20 x 156.60 um, the chains hold at most 664 flops, and the floorplan check passes all 27 of its checks once its band for the far banks follows their 60% sizing (55% to 75%, measured 62.0% and 62.4%). The layout picture is ``doc/images/veena_crg_placed.png``.
