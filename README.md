@@ -4,7 +4,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after placement](doc/images/veena_crg_placed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slots, lane 8,157 cells, top 43,639, block 76,263 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane's last whole sign-off run (commit 405311d) passed every check but its static drop, and the lane routed again at 75832ba is being signed off anew. The top's placement meets the period at the slow corner. Its first clock tree misses the clock plan (insertion and skew over their limits, lane clock pins up to 103 ps late), and the top's routing and sign-off are the work in progress. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slots, lane 8,157 cells, top 43,639, block 76,263 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane, routed again at 75832ba, passes 27 sign-off checks in its whole run and stays open only on its static drop. The top's placement meets the period at the slow corner. Its first clock tree misses the clock plan (insertion and skew over their limits, lane clock pins up to 103 ps late), and the top's routing and sign-off are the work in progress. What is open stands in `signoff/pending` with its figure or reason.
 
 ## Targets and results
 
@@ -13,17 +13,17 @@ The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slo
 | Segment interval (sustained workload) | at most 2.0 cycles | 2 | `signoff --only bench,mutants`, build/bench-mutants; the same figure from a local Verilator build of the bench at 51059b0 | fc4567d |
 | Completion latency | at most 18 cycles | 15 | same | fc4567d |
 | Residue latency | at most 4 cycles | 4 | same | fc4567d |
-| Mutants caught | bars of the limits | passes, 26 of 30 and 20 of 20 control | same | fc4567d |
+| Mutants caught | bars of the limits | passes at the top (26 of 30 and 20 of 20 control) and in the lane's whole run (survivors 2, 20 and 102) | same; lane: whole sign-off run | fc4567d, 75832ba |
 | Coverage of the top's bench | bars of the limits | 100% of lines and branches | `signoff --only coverage`, build/bench-coverage | fc4567d |
 | Block size | about 50,000 cells | 76,263 at synthesis (top 43,639 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | 51059b0 |
-| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +18.4 ps (flow, extracted) | `make lane-backend`, runs/index.rst | 75832ba |
-| Lane hold at FF | slack at least 0 | +12.1 ps (flow, extracted) | same | 75832ba |
+| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +18.4 ps | `signoff run signoff/crg_lane.toml` (whole run, SIGNOFF OPEN on ir only) | 75832ba |
+| Lane hold at FF | slack at least 0 | +12.1 ps | same | 75832ba |
 | Lane clock insertion / skew | 350 ps / 80 ps | 171.4 ps mean / 21.0 ps at SS | flow report of the routed lane | 75832ba |
 | Lane context macro clock pins | within 25 ps of plan | 15.8 ps at SS, 3.6 ps at FF | same | 75832ba |
 | Hold buffers (lane) | under 10% of cell area | 4.32% | scripts/cell_budgets.tcl on the routed lane | 405311d |
 | SLVT share | at most 25% of cells | 0% at both levels | place_utilization.txt | 51059b0 |
-| Lane static IR drop | 0.5% | 0.683% VDD, 0.924% VSS on the new grid (26.8% on the old one) | `signoff run signoff/crg_lane.toml`, runs/lane-third-pass.rst | 405311d |
-| Lane DRC | no class beyond a stock block's | passes, 13,163 markers in 20 stock classes only | `signoff --only drc,grid,routing`, runs/lane-third-pass.rst | 405311d |
+| Lane static IR drop | 0.5% | 0.683% VDD, 0.923% VSS on the new grid (26.8% on the old one) | same | 75832ba |
+| Lane DRC | no class beyond a stock block's | passes, 12,985 markers in 20 stock classes only | same | 75832ba |
 | Top setup at placement, SS | no worse than -50 ps | +0.8 ps, TNS 0 (ideal clocks) | `make place LEVEL=veena_crg`, runs/top-placement.rst | 51059b0 |
 | Top floorplan and scan targets | scripts/check_floorplan.tcl | 27 of 27 pass, chains at most 665 flops | `make check-floorplan LEVEL=veena_crg` | 51059b0 |
 | Top scan shift | every chain shifts | 16 chains, 10,090 flops, pass | `make scan-shift` | 51059b0 |
