@@ -49,7 +49,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top, `--only lock,design` on the lane, the lane through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on both levels. It took about 23 minutes on 15 cores before coverage was added. With coverage, the one run made so far from a clean checkout with an empty HOME (commit 405311d, before the top placement changes) passed in 94 minutes, beside a whole sign-off run of the lane, almost all of it in the three bench builds; that is above the 20-minute aim.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top, `--only lock,design` on the lane, the lane through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on both levels. It took about 23 minutes on 15 cores before coverage was added. The last run from a clean checkout with an empty HOME (commit 0a92ff0, beside a whole sign-off run of the lane) passed in 5,842 s, 97 minutes, almost all of it in the three bench builds, which is far above the 20-minute aim. Verilator inlines the testbench's helpers into one C++ function of about 256,000 lines, and that file takes most of the build. Its mutant run left survivors 8, 11, 20 and 90 within the bars, which still want better tests.
 
 Other targets:
 
