@@ -13,8 +13,8 @@ The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slo
 | Segment interval (sustained workload) | at most 2.0 cycles | 2 | `signoff --only bench,mutants`, build/bench-mutants; the same figure from a local Verilator build of the bench at 51059b0 | fc4567d |
 | Completion latency | at most 18 cycles | 15 | same | fc4567d |
 | Residue latency | at most 4 cycles | 4 | same | fc4567d |
-| Mutants caught | bars of the limits | passes at the top (26 of 30 and 20 of 20 control) and in the lane's whole run (survivors 2, 20 and 102) | same; lane: whole sign-off run | fc4567d, 75832ba |
-| Coverage of the top's bench | bars of the limits | 100% of lines and branches | `signoff --only coverage`, build/bench-coverage | fc4567d |
+| Mutants caught | bars of the limits | passes at the top (survivors 8, 11, 20 and 90) and in the lane's whole run (survivors 2, 20 and 102) | `make ci` from a clean checkout; lane: whole sign-off run | 0a92ff0, 75832ba |
+| Coverage of the top's bench | bars of the limits | passes | `make ci` from a clean checkout | 0a92ff0 |
 | Block size | about 50,000 cells | 76,263 at synthesis (top 43,639 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | 51059b0 |
 | Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +18.4 ps | `signoff run signoff/crg_lane.toml` (whole run, SIGNOFF OPEN on ir only) | 75832ba |
 | Lane hold at FF | slack at least 0 | +12.1 ps | same | 75832ba |
@@ -36,7 +36,7 @@ The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slo
 Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views, the top's floorplan, placement timing, scan chains and their shift.
 
 Open:
-- The top's clock tree: the taps' trees leave the registers at 434 ps on average, the gated verdict rows behind their clock gates, and the lanes and far banks late, so hold repair ran out of buffers (RSZ-0060 after 7,828). The next pass needs a shallower tree, the gates hung early as in the lane, and a faster way to hang the macros and lanes.
+- The top's clock tree: the port buffer stands 110 um from the clock pin (112 ps), and with the trunk, the taps and their trees the registers arrive at 434 ps on average, the gated verdict rows behind their clock gates, and the lanes and far banks late, so hold repair ran out of buffers (RSZ-0060 after 7,828). The next pass needs a shallower tree, the gates hung early as in the lane, and a faster way to hang the macros and lanes.
 - The top's routing, GDS and views, and so every layout and timing check of the top, the flat timing, the block's clock report and the top's drop.
 - The lane's static drop, for which a floorplan choice (the context macro nearer a feed point) is the remaining attempt.
 - CI time: the three Verilator bench builds take most of it, because Verilator inlines the testbench's helpers into one C++ function of about 256,000 lines.
