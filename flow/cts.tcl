@@ -672,8 +672,9 @@ puts "cts: [exec cat $reports/cts_clock_before_repair.txt]"
 write_db $out_dir/cts_tree.odb
 
 # Report the register arrivals by region, behind a clock gate or not, before repair
+# The registers and their arrivals are those that the clock report above measured.
 set groups [dict create]
-foreach pin [get_pins -of_objects [all_registers -clock $main_clock -edge_triggered] -filter "is_clock"] {
+dict for {pin corners} [lindex [::clock_arrival::measure $main_clock] 1] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set group [$inst getGroup]
   set key [expr {$group eq "NULL" ? "outside" : [[$group getRegion] getName]}]
@@ -695,7 +696,7 @@ foreach pin [get_pins -of_objects [all_registers -clock $main_clock -edge_trigge
     }
     set net [$input getNet]
   }
-  dict lappend groups "$key $gated" [pin_arrival $pin $main_clock slow]
+  dict lappend groups "$key $gated" [expr {[dict get $corners slow] * 1e12}]
 }
 set report [open $reports/cts_tree_arrivals.txt w]
 puts $report [format "%-22s %6s %8s %8s %8s" "registers at SS" count min mean max]

@@ -46,19 +46,22 @@ proc legalize {args} {
   detailed_placement {*}$args
   set members {}
   foreach entry $lifted {
-    lappend members {*}[lindex $entry 3]
+    foreach inst [lindex $entry 3] {
+      set box [$inst getBBox]
+      lappend members [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
   set placed {}
   foreach entry $lifted {
     lassign $entry name type boxes
     set inside {}
     set outside {}
-    foreach inst $members {
-      set box [$inst getBBox]
+    foreach member $members {
+      lassign $member inst x_min y_min x_max y_max
       set found 0
       foreach area $boxes {
         lassign $area x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        if {$x_min >= $x0 && $x_max <= $x1 && $y_min >= $y0 && $y_max <= $y1} {
           set found 1
           break
         }
@@ -66,7 +69,7 @@ proc legalize {args} {
       if {$found} {
         lappend inside $inst
       } else {
-        lappend outside $inst
+        lappend outside $member
       }
     }
     lappend placed [list $name $type $boxes $inside]
