@@ -997,7 +997,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
 }
 legalize
 if {$improve_wires} {
-  improve_wires
+  improve_wires $region_padding
 }
 check_placement -verbose
 estimate_parasitics -placement

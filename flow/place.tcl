@@ -486,7 +486,7 @@ join_regions
 legalize -max_displacement {100 60}
 source flow/$design/backend.tcl
 if {$improve_wires} {
-  improve_wires
+  improve_wires $region_padding
 }
 optimize_mirroring
 check_placement -verbose
