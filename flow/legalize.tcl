@@ -86,7 +86,7 @@ proc pad_regions {padding} {
       continue
     }
     set names [lmap inst [concat {*}[lmap group [$region getGroups] {$group getInsts}]] {$inst getName}]
-    set cells [get_cells $names]
+    set cells [concat {*}[lmap name $names {get_cells -quiet $name}]]
     if {[llength $cells] != [llength $names]} {
       utl::error FLW 8 "[$region getName]: [llength $cells] of [llength $names] cells found for padding"
     }
