@@ -68,31 +68,36 @@ proc improve_wires {padding} {
   }
   set padded [pad_regions $padding]
   set lifted [lift_regions]
-  if {$padded} {
+  if {[llength $padded]} {
     detailed_placement
   }
   improve_placement
   rejoin_regions $lifted
+  if {[llength $padded]} {
+    set_placement_padding -right 0 -instances $padded
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
 }
 
-# Pad the cells of the named regions on their right, by a number of sites for each region
+# Pad the movable cells of the named regions on their right, by a number of sites for each region, and return them
+# The held clock cells get no padding, because the legalizer cannot move them out of their neighbours' way.
 proc pad_regions {padding} {
-  set padded 0
+  set padded {}
   foreach region [[ord::get_db_block] getRegions] {
     if {![dict exists $padding [$region getName]]} {
       continue
     }
-    set names [lmap inst [concat {*}[lmap group [$region getGroups] {$group getInsts}]] {$inst getName}]
+    set insts [concat {*}[lmap group [$region getGroups] {$group getInsts}]]
+    set names [lmap inst $insts {expr {[$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}}]
     set cells [concat {*}[lmap name $names {get_cells -quiet $name}]]
     if {[llength $cells] != [llength $names]} {
       utl::error FLW 8 "[$region getName]: [llength $cells] of [llength $names] cells found for padding"
     }
     set_placement_padding -right [dict get $padding [$region getName]] -instances $cells
     puts "legalize: [llength $cells] cells of [$region getName] padded by [dict get $padding [$region getName]] sites"
-    incr padded [llength $cells]
+    lappend padded {*}$cells
   }
   return $padded
 }

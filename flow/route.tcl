@@ -44,7 +44,6 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
   puts "route: hold repair stopped: $message"
 }
 global_route -start_incremental
-pad_regions $region_padding
 legalize
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
