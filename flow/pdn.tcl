@@ -121,12 +121,7 @@ if {$macro_pin_clearance > 0} {
 }
 puts "pdn: $removed via and pad shapes taken out of the SRAM pin bands"
 
-# Lay an M8 strap over every rail, on the rail's net
-# pdngen builds no via stack through its own M8 straps, and no via between parallel shapes, so the straps are
-# drawn here. Each one is centred on a rail, so that the stacks from that rail pass through metal of their own
-# net. A strap runs as far as its rail, and on over an SRAM that the rail stops at. It is cut 0.12 um clear of
-# every M8 via pad that it does not wholly cover, since the rule deck does not tell the nets apart. Pieces
-# shorter than 1 um, or with no M9 strap of their own net above them, are left out.
+# Find the SRAMs
 set tech [ord::get_db_tech]
 set sram_boxes {}
 foreach inst [$block getInsts] {
@@ -134,9 +129,99 @@ foreach inst [$block getInsts] {
     lappend sram_boxes [$inst getBBox]
   }
 }
+
+# Return the shapes of a placed via on one layer, in block coordinates
+proc via_shapes {box layer} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  lassign [$box getViaXY] via_x via_y
+  set shapes {}
+  foreach shape [$via getBoxes] {
+    if {[$shape getTechLayer] eq $layer} {
+      lappend shapes [list [expr {$via_x + [$shape xMin]}] [expr {$via_y + [$shape yMin]}] \
+        [expr {$via_x + [$shape xMax]}] [expr {$via_y + [$shape yMax]}]]
+    }
+  }
+  return $shapes
+}
+
+# Copy a via stack up to M8, shifted by dx, with its M8 level moved by rise
+# A copy that rises gets one M7 bar over its V6 and V7 cuts, since the rule deck allows no bend in M7.
+proc copy_stack {wire parts dx rise} {
+  upvar tech tech
+  set m7 [$tech findLayer M7]
+  set bar {}
+  foreach box $parts {
+    if {![$box isVia]} {
+      set layer [$box getTechLayer]
+      set dy [expr {[$layer getName] eq "M8" ? $rise : 0}]
+      odb::dbSBox_create $wire $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] DRCFILL
+      continue
+    }
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+      set via [$box getTechVia]
+    }
+    set bottom [[$via getBottomLayer] getName]
+    if {$bottom eq "M8"} {
+      continue
+    }
+    set dy [expr {$bottom eq "M7" ? $rise : 0}]
+    foreach shape [via_shapes $box $m7] {
+      lassign $shape x0 y0 x1 y1
+      lappend bar [list $x0 [expr {$y0 + $dy}] $x1 [expr {$y1 + $dy}]]
+    }
+    lassign [$box getViaXY] via_x via_y
+    odb::dbSBox_create $wire $via [expr {$via_x + $dx}] [expr {$via_y + $dy}] STRIPE
+  }
+  if {$rise != 0} {
+    set x0 [tcl::mathfunc::min {*}[lmap shape $bar {lindex $shape 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap shape $bar {lindex $shape 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap shape $bar {lindex $shape 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap shape $bar {lindex $shape 3}]]
+    odb::dbSBox_create $wire $m7 [expr {$x0 + $dx}] $y0 [expr {$x1 + $dx}] $y1 DRCFILL
+  }
+}
+
+# Index pdngen's via stacks by their centres
+set stacks [dict create VDD {} VSS {}]
+if {$dense_grid} {
+  set v1 [$tech findLayer V1]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          if {[llength [via_shapes $box $v1]]} {
+            continue
+          }
+          lassign [$box getViaXY] x y
+        } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          continue
+        }
+        dict update stacks $net_name net_stacks {
+          dict lappend net_stacks "$x $y" $box
+        }
+      }
+    }
+  }
+}
+
+# Lay an M8 strap over every rail, on the rail's net
+# pdngen builds no via stack through its own M8 straps, and no via between parallel shapes, so the straps are
+# drawn here. Each one is centred on a rail, so that the stacks from that rail pass through metal of their own
+# net. A strap runs as far as its rail, and on over an SRAM that the rail stops at. It is cut 0.12 um clear of
+# every M8 via pad that it does not wholly cover, since the rule deck does not tell the nets apart. Pieces
+# shorter than 1 um, or with no M9 strap of their own net above them, are left out. The dense grid widens the
+# straps from 0.2 to 0.23 um, which leaves the rule deck's 40 nm between neighbours.
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
-set m8_width 0.2
+set m8_width [expr {$dense_grid ? 0.23 : 0.2}]
 set half [expr {round($m8_width * $dbu / 2)}]
 set clearance [expr {round(0.12 * $dbu)}]
 set min_piece [expr {round(1.0 * $dbu)}]
@@ -157,23 +242,6 @@ proc add_keepout {owner x0 y0 x1 y1} {
   for {set row [expr {$y0 / $bucket}]} {$row <= $y1 / $bucket} {incr row} {
     dict lappend keepouts $row [list $owner $x0 $y0 $x1 $y1]
   }
-}
-
-# Return the shapes of a placed via on one layer, in block coordinates
-proc via_shapes {box layer} {
-  set via [$box getBlockVia]
-  if {$via eq "NULL"} {
-    set via [$box getTechVia]
-  }
-  lassign [$box getViaXY] via_x via_y
-  set shapes {}
-  foreach shape [$via getBoxes] {
-    if {[$shape getTechLayer] eq $layer} {
-      lappend shapes [list [expr {$via_x + [$shape xMin]}] [expr {$via_y + [$shape yMin]}] \
-        [expr {$via_x + [$shape xMax]}] [expr {$via_y + [$shape yMax]}]]
-    }
-  }
-  return $shapes
 }
 
 set m9_spans [dict create VDD {} VSS {}]
@@ -208,6 +276,7 @@ proc add_m8_piece {wire net_name x_low x_high y_low y_high} {
 }
 
 set m8_boxes [dict create VDD {} VSS {}]
+set rail_spans [dict create]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set rails [dict create]
@@ -269,7 +338,98 @@ foreach net_name {VDD VSS} {
       dict lappend m8_boxes $net_name [list $x $y_low $strap_high $y_high]
     }
   }
+  dict set rail_spans $net_name $rails
   puts "pdn: [llength [dict get $m8_boxes $net_name]] M8 straps on $net_name"
+}
+
+# Join the rail ends to the M8 straps
+# A rail can run over 3 um past its last stack, at an SRAM's halo or at the core edge, and the clock drivers of the
+# SRAM and of the clock port sit at such ends. Copies of the nearest stack, 0.3 and 0.9 um in from each end and
+# without their V8 level, join the end to the M8 strap above it.
+if {$dense_grid} {
+  set end_reach [expr {round(0.25 * $dbu)}]
+  set pad_half [expr {round(0.1 * $dbu)}]
+  foreach net_name {VDD VSS} {
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    set count 0
+    dict for {rail_y span} [dict get $rail_spans $net_name] {
+      set rail_stacks {}
+      dict for {centre parts} [dict get $stacks $net_name] {
+        lassign $centre x y
+        if {$y == $rail_y && $x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+          lappend rail_stacks $x
+        }
+      }
+      if {[llength $rail_stacks] == 0} {
+        continue
+      }
+      set rail_stacks [lsort -integer $rail_stacks]
+      foreach {end nearest direction} [list [lindex $span 0] [lindex $rail_stacks 0] 1 [lindex $span 1] [lindex $rail_stacks end] -1] {
+        foreach inset {0.3 0.9} {
+          set x [expr {$end + $direction * round($inset * $dbu)}]
+          if {abs($x - $nearest) < $end_reach} {
+            continue
+          }
+          foreach strap [dict get $m8_boxes $net_name] {
+            lassign $strap x0 y0 x1 y1
+            if {$x - $pad_half >= $x0 && $x + $pad_half <= $x1 && $rail_y > $y0 && $rail_y < $y1} {
+              copy_stack $wire [dict get $stacks $net_name "$nearest $rail_y"] [expr {$x - $nearest}] 0
+              incr count
+              break
+            }
+          }
+        }
+      }
+    }
+    puts "pdn: $count stacks join the rail ends of $net_name"
+  }
+}
+
+# Drop stacks from the M8 straps onto the SRAM pins between the M9 straps
+# The drop solver draws an SRAM's current from the middle of each supply pin, which pdngen's stacks under the M9
+# straps reach through up to 4 um of M4. These stacks sit 0.33 um apart along each pin. Each one lands on the
+# nearest M8 strap of its net, up to 0.3 um from the pin, and rises to it on M7.
+if {$dense_grid} {
+  set stack_pitch [expr {round(0.33 * $dbu)}]
+  set pad_half [expr {round(0.141 * $dbu)}]
+  set max_rise [expr {round(0.3 * $dbu)}]
+  foreach net_name {VDD VSS} {
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    set count 0
+    set pins [dict create]
+    dict for {centre parts} [dict get $stacks $net_name] {
+      lassign $centre x y
+      foreach box $sram_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          dict lappend pins $y $x
+        }
+      }
+    }
+    dict for {pin_y pin_stacks} $pins {
+      set pin_stacks [lsort -integer $pin_stacks]
+      set template [dict get $stacks $net_name "[lindex $pin_stacks 0] $pin_y"]
+      for {set index 1} {$index < [llength $pin_stacks]} {incr index} {
+        set gap_low [expr {[lindex $pin_stacks [expr {$index - 1}]] + $stack_pitch}]
+        set gap_high [expr {[lindex $pin_stacks $index] - $stack_pitch}]
+        for {set x $gap_low} {$x <= $gap_high} {incr x $stack_pitch} {
+          set rise ""
+          foreach strap [dict get $m8_boxes $net_name] {
+            lassign $strap x0 y0 x1 y1
+            set offset [expr {($y0 + $y1) / 2 - $pin_y}]
+            if {$x - $pad_half >= $x0 && $x + $pad_half <= $x1 && abs($offset) <= $max_rise \
+                && ($rise eq "" || abs($offset) < abs($rise))} {
+              set rise $offset
+            }
+          }
+          if {$rise ne ""} {
+            copy_stack $wire $template [expr {$x - [lindex $pin_stacks 0]}] $rise
+            incr count
+          }
+        }
+      }
+    }
+    puts "pdn: $count stacks join the M8 straps of $net_name to its SRAM pins"
+  }
 }
 
 # Join the M8 straps to the M9 straps of their net

@@ -15,3 +15,9 @@ set region_padding {}
 # Keep every supply via stack
 # The context macro's pins route, and the lane's drop is set at that macro's own stacks.
 set macro_pin_clearance 0
+
+# Thicken the grid at the context macro and the rail ends
+# With the plain grid the lane dropped 0.68% on VDD at the macro and 0.92% on VSS at its clock driver, against a
+# share of 0.5%. The macro draws 1.5 mW at the east end, 20 um from the nearest feed, and the clock drivers sat on
+# rail ends up to 3.3 um past the last stack.
+set dense_grid 1

@@ -22,3 +22,7 @@ set region_padding [dict create bank_3 3 bank_4 3]
 # Added against DRT-0255 on the SRAM pins, whose cause turned out to be the pins' offset from the M4 tracks.
 # A routing without the band has not been run.
 set macro_pin_clearance 3.0
+
+# Keep the plain grid
+# The top's M9 straps are anchored at the lanes' pins, and the denser grid has not been tried at this level.
+set dense_grid 0
