@@ -34,7 +34,7 @@ top seventh placement           veena_crg  none     placement         -4.9      
 top second clock tree           veena_crg  none     clock tree        -91.1     -10,689.8   -2.5       n/a       n/a       not read
 top third clock tree            veena_crg  none     clock tree        -78.1     -13,824.8   -4.7       n/a       n/a       not read
 top eighth placement            veena_crg  13bb5b8  placement         -3.3      -5.6        20.0       n/a       n/a       not read
-top fourth clock tree           veena_crg  13bb5b8  clock tree          -91.4     -9,904.8    -10.2      n/a       n/a       not read
+top fourth clock tree           veena_crg  13bb5b8  clock tree        -91.4     -9,904.8    -10.2      n/a       n/a       not read
 top fifth clock tree            veena_crg  none     clock tree        -107.6    -13,671.5   -8.0       n/a       n/a       not read
 top sixth clock tree            veena_crg  none     clock tree        -107.6    -12,693.4   -14.4      2,416     n/a       not read
 top seventh clock tree          veena_crg  none     clock tree        -107.6    -11,477.9   -14.4      2,134     n/a       not read
@@ -50,6 +50,7 @@ top eleventh placement          veena_crg  3bd9019  placement         -129.9    
 top tenth clock tree            veena_crg  3bd9019  clock tree        -28.2     -50.3       -13.9      n/a       n/a       not read
 top fourth global route         veena_crg  3bd9019  global route      -1.0      -1.8        -2.3       0         n/a       not read
 top fourth detailed route       veena_crg  3bd9019  route, ended      n/a       n/a         n/a        0         589       not read
+lane sign-off, pin stacks       crg_lane   bdf9207  sign-off          +22.1     0           10.3       0         0         1,402
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -59,7 +60,7 @@ Records:
 - runs/lane-stitch-equivalence.rst: the scan stitcher that broke 18 registers, and its fix.
 - runs/top-placement.rst: the top's placement and its worst paths.
 - runs/lane-second-pass.rst: the lane routed again with the fixed stitcher, and its drop.
-- runs/lane-power-grid.rst: the grid variants judged by their drop, and the rail-following M8 straps.
+- runs/lane-power-grid.rst: the grid variants judged by their drop, the rail-following M8 straps, and the stacks along the macro pins and at the rail ends that brought the lane's drop under 0.5%.
 - runs/lane-third-pass.rst: the lane routed on the new grid.
 - runs/top-clock-tree.rst: the top's first clock tree, its arrivals and why hold repair could not close it; the second pass with the port buffer at the pin, gate taps and macros hung in one batch, and the lanes moved onto the track grid.
 - runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, and the first detailed routing.

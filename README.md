@@ -4,7 +4,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after placement](doc/images/veena_crg_placed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slots, lane 8,157 cells, top 43,639, block 76,263 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane passes 27 sign-off checks in its whole run and stays open only on its static drop. The top is placed, its clock tree is built and it routes globally without overflow, but its detailed routing stopped three times on pins that lay off their layer's tracks: twice on the bank SRAMs' pins, then on the reduced stream's pins along the notch (runs/top-routing.rst). Both are on tracks from commit 3bd9019, whose detailed routing passed every pin and came down from 51,404 to 589 violations in ten iterations before it was ended. No routed top, top sign-off run, flat timing or routed clock report exists yet. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slots, lane 8,157 cells, top 43,639, block 76,263 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit bdf9207, runs/lane-power-grid.rst). The top is placed, its clock tree is built and it routes globally without overflow, but its detailed routing stopped three times on pins that lay off their layer's tracks: twice on the bank SRAMs' pins, then on the reduced stream's pins along the notch (runs/top-routing.rst). Both are on tracks from commit 3bd9019, whose detailed routing passed every pin and came down from 51,404 to 589 violations in ten iterations before it was ended. No routed top, top sign-off run, flat timing or routed clock report exists yet. What is open stands in `signoff/pending` with its figure or reason.
 
 ## Targets and results
 
@@ -15,18 +15,18 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Segment interval (sustained workload) | at most 2.0 cycles | 2 | `signoff run --only lock,design,bench,mutants,coverage` in `make ci` from a clean checkout | 4af21a0 |
 | Completion latency | at most 18 cycles | 15 | same | 4af21a0 |
 | Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
-| Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102 | top: `make ci`; lane: whole sign-off run | 4af21a0; lane built at d10212c |
+| Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102 | top: `make ci`; lane: whole sign-off run | 4af21a0; bdf9207 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
 | CI wall time | aim 20 minutes | 199 s, passing | `.ci/run` from a clean clone with an empty HOME | 68e90d5 |
 | Block size | about 50,000 cells | 76,263 at synthesis (top 43,639 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | 51059b0 |
-| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +18.4 ps | `signoff run signoff/crg_lane.toml` (whole run, SIGNOFF OPEN on ir only) | lane built at d10212c |
-| Lane hold at FF | slack at least 0 | +12.1 ps | same | same |
+| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +22.1 ps | `signoff run signoff/crg_lane.toml` (whole run, SIGNOFF PASS) | bdf9207 (lane built at b01f03f with the grid change) |
+| Lane hold at FF | slack at least 0 | +10.3 ps | same | same |
 | Lane clock insertion / skew | 350 ps / 80 ps | 171.4 ps mean / 21.0 ps at SS | flow report of the routed lane | 75832ba, rebuilt the same at d10212c |
 | Lane context macro clock pins | within 25 ps of plan | 15.8 ps at SS, 3.6 ps at FF | same | same |
 | Hold buffers (lane) | under 10% of cell area | 4.32% | scripts/cell_budgets.tcl on the routed lane | 405311d |
 | SLVT share | at most 25% of cells | 0% at both levels | place_utilization.txt | 4af21a0 |
-| Lane static IR drop | 0.5% | 0.683% VDD, 0.923% VSS | lane's whole sign-off run | lane built at d10212c |
-| Lane DRC | no class beyond a stock block's | passes, 12,985 markers in 20 stock classes only | same | same |
+| Lane static IR drop | 0.5% | 0.413% VDD, 0.394% VSS | lane's whole sign-off run | bdf9207 (lane built at b01f03f with the grid change) |
+| Lane DRC | no class beyond a stock block's | passes, 18,137 markers in 20 stock classes only | same | same |
 | Top setup at placement, SS | no worse than -50 ps | +14.0 ps (ideal clocks, estimate) | `make place LEVEL=veena_crg`, place_timing.txt | 8515a62 |
 | Top floorplan and scan targets | scripts/check_floorplan.tcl | 27 of 27 pass, chains at most 665 flops | `make check-floorplan LEVEL=veena_crg` | 4af21a0 |
 | Top scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains, 10,090 flops, pass; four-state pass | `make scan-shift four-state` | 87d98de |
@@ -45,7 +45,7 @@ Open:
 - The top's clock insertion, about 383 ps mean and 408 ps max against 350 ps. The latest registers are the far banks' gated verdict rows, behind three trunk stages of 40 to 50 ps, a branch buffer, a gate tap and the gate, and every other tap is delayed to meet them (runs/top-routing.rst).
 - Hold at the fast corner on the lanes' ingress inputs, whose nets run from the west edge straight into the lanes and which repair leaves alone. It missed by 11.3 ps after global routing at 4af21a0, where the lanes' clock pins arrived up to 10.5 ps after plan, and passed (+2.3 ps) at 8515a62. Sign-off has not timed it.
 - Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was read in the RTL and judged not observable with traffic that the interface allows: entry 6 is never written and read at one edge because the credit check keeps the queue below 16 with a write, the `match_recent` branch is only enabled in a cycle whose chunk stage is empty, `pending` needs a new ring request within three ring cycles of the last answer, and the register is cleared at the second reset edge of the eight that the interface requires. No mutated copy of these was simulated.
-- The lane's static drop. A grid with more stacks at the context macro and wider M8 straps read 0.511% VDD and 0.46% VSS in a separate build, and is not in the flow (signoff/pending).
+- The top has not been built on the lane's new grid (commit bdf9207), so the lane's drop seen from the top is not measured.
 
 ## Using the repository
 
