@@ -4,12 +4,18 @@ ROUTE_THREADS ?= 8
 export ROUTE_THREADS
 
 backend_tcl = flow/corners.tcl flow/clock_plan.tcl flow/legalize.tcl
+
+# Repair timing on the routed top
+# The lane is signed off on its routed database as it stands, so its ECO stage only passes that on.
+crg_lane_ECO := 0
+veena_crg_ECO := 1
 routed_views = $(foreach block,$($1_BLOCKS),build/$(block)/views.done)
 block_layouts = $(foreach block,$($1_BLOCKS),build/$(block)/final.gds)
 
-.PHONY: cts route finish block-views lane-backend top-backend
+.PHONY: cts route eco finish block-views lane-backend top-backend
 cts: build/$(LEVEL)/cts.odb
 route: build/$(LEVEL)/route.odb
+eco: build/$(LEVEL)/eco.odb
 finish: build/$(LEVEL)/final.gds
 block-views: build/$(LEVEL)/views.done
 
@@ -35,8 +41,16 @@ build/%/route.stamp: build/%/cts.odb flow/route.tcl flow/%/backend.tcl $(backend
 build/%/route.odb: build/%/route.stamp
 	$(call run,$(call openroad,route),route)
 
+# Timing ECO
+build/%/eco.stamp: build/%/route.odb flow/eco.tcl flow/%/backend.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \
+    $$(call routed_views,$$*) FORCE
+	$(call stamp,$(THREADS) $(ROUTE_THREADS) $(ALLOW_SLVT) $($*_ECO))
+
+build/%/eco.odb: build/%/eco.stamp
+	$(call run,env TIMING_ECO=$($*_ECO) $(call openroad,eco),eco)
+
 # Final database, netlist, parasitics and GDS
-build/%/final.stamp: build/%/route.odb flow/finish.tcl flow/gds.py $(backend_tcl) $$(call flow_sdc,$$*) \
+build/%/final.stamp: build/%/eco.odb flow/finish.tcl flow/gds.py $(backend_tcl) $$(call flow_sdc,$$*) \
     $$(call macro_views,$$*) $$(call routed_views,$$*) $$(call block_layouts,$$*) FORCE
 	$(call stamp,$(THREADS))
 

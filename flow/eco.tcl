@@ -1,0 +1,104 @@
+# Timing ECO on the routed database
+source flow/corners.tcl
+source flow/clock_plan.tcl
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+set reports $out_dir/reports
+
+read_db $out_dir/route.odb
+set block [ord::get_db_block]
+
+# Pass the routed database on where the level takes no ECO
+if {!$::env(TIMING_ECO)} {
+  write_db $out_dir/eco.odb
+  exit
+}
+set ::clock_tree_built 1
+read_sdc constraints/$design.flow.sdc
+set_wire_parasitics
+set_dont_use $dont_use_cells
+source flow/$design/backend.tcl
+
+# Time the routed wires
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/route.spef
+}
+report_corner_slack $reports/eco_before_timing.txt
+puts "eco: before\n[exec cat $reports/eco_before_timing.txt]"
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup, then hold to the level's margin
+remove_fillers
+global_route -start_incremental
+protect_block_inputs
+repair_timing -setup -repair_tns 100 -max_passes 10
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+
+# Legalize the new and resized cells around the others held in place
+set held {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $held {
+  if {[$inst getLocation] ne [lindex [dict get $before [$inst getName]] 1]} {
+    lappend changed $inst
+  }
+}
+
+# Take the wires off every net on a changed cell, so that the router joins its pins again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Route the changed nets in detail
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set_thread_count $::env(THREADS)
+
+# Fill the rows again
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement -verbose
+write_db $out_dir/eco.odb
+
+# Time the extracted layout after the change
+extract_corners $out_dir/eco.spef
+report_corner_slack $reports/eco_timing.txt
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/eco_drc.rpt]]]
+}
+puts "eco: $violations routing violations\n[exec cat $reports/eco_timing.txt]"
