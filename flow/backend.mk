@@ -5,10 +5,11 @@ export ROUTE_THREADS
 
 backend_tcl = flow/corners.tcl flow/clock_plan.tcl flow/legalize.tcl
 
-# Repair timing on the routed top
-# The lane is signed off on its routed database as it stands, so its ECO stage only passes that on.
+# Repair timing on the routed database
+# The lane is signed off on its routed database as it stands. The top's routing still holds the router's
+# violations, which an ECO's detailed routing would take up again, so its ECO waits for a clean routing too.
 crg_lane_ECO := 0
-veena_crg_ECO := 1
+veena_crg_ECO := 0
 routed_views = $(foreach block,$($1_BLOCKS),build/$(block)/views.done)
 block_layouts = $(foreach block,$($1_BLOCKS),build/$(block)/final.gds)
 

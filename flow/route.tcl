@@ -58,7 +58,8 @@ if {[check_antennas -report_file $reports/antenna_global.rpt]} {
 
 # Route in detail on its own thread count
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set iterations [expr {[llength $route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$iterations
 set_thread_count $::env(THREADS)
 check_antennas -report_file $reports/antenna.rpt
 

@@ -21,3 +21,6 @@ set macro_pin_clearance 0
 # share of 0.5%. The macro draws 1.5 mW at the east end, 20 um from the nearest feed, and the clock drivers sat on
 # rail ends up to 3.3 um past the last stack.
 set dense_grid 1
+
+# Route in detail until clean, at the router's own iteration limit
+set route_iterations {}

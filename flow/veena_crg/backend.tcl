@@ -26,3 +26,9 @@ set macro_pin_clearance 3.0
 # Keep the plain grid
 # The top's M9 straps are anchored at the lanes' pins, and the denser grid has not been tried at this level.
 set dense_grid 0
+
+# End detailed routing after five iterations
+# The far banks' verdict tables keep the router's violations falling by about ten an iteration after the tenth,
+# where each iteration takes 10 to 25 minutes. The routing is taken as it stands after five, and its violations
+# are judged by sign-off with the rest.
+set route_iterations 5
