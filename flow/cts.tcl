@@ -238,6 +238,12 @@ dict for {clock root} $roots {
   }
   set count [dict get $trunk_taps $clock]
 
+  # Type the port buffer's net as a clock net
+  # It is the trunk's first wire. Untyped, it was estimated as a signal net, 15 ps slower than on the clock's
+  # layer, and the wire improvement after repair moved the port buffer 50 um along the gap between the lanes,
+  # which added 30 ps on the port's own driver.
+  $root setSigType CLOCK
+
   # Carry the clock from the port buffer past the macros in front of the port
   # The trunk starts from an entry buffer on the first rows straight in from the pin, clear of every macro by
   # its halo along the way and by 4 um across it, so that the legalizer leaves it in line with the port.
@@ -276,6 +282,14 @@ dict for {clock root} $roots {
   }
   [$entry findITerm A] connect $root
   puts [format "cts: %s enters the core at (%.1f, %.1f)" $clock [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+  # Feed the short branches at the entry from a buffer of their own
+  # The entry then drives little more than the trunk's wires. With every branch on it, its stage took 47 ps, and
+  # the far taps waited for it.
+  set entry_local [new_clock_buffer BUFx16f_ASAP7_75t_$clock_vt ${clock}_entry_local [list $x $y]]
+  [$entry_local findITerm A] connect $entry_net
+  set local_nets [dict create $entry_net [[$entry_local findITerm Y] getNet]]
+
   set points [lmap iterm $sinks {lrange [$iterm getAvgXY] 1 2}]
   set by_x [lsort -integer -index 0 $points]
   set centres {}
@@ -333,12 +347,13 @@ dict for {clock root} $roots {
     lassign $centre x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 
-    # Start a short branch with a buffer at its trunk node
+    # Start a short branch at the entry with a buffer of its own
     # A node that drove every branch's wire itself took about 50 ps a stage with 15 to 18 branches on it. A
-    # branch with repeaters runs on from the node unbuffered, so that the far taps get no extra stage at each node.
-    if {$length < $step} {
+    # repeater has only the far taps' few branches, which run on from it unbuffered, so that the latest taps get
+    # no extra stage at each node.
+    if {$length < $step && [dict exists $local_nets $net]} {
       set branch [new_clock_buffer BUFx16f_ASAP7_75t_$clock_vt ${clock}_branch$index $from]
-      [$branch findITerm A] connect $net
+      [$branch findITerm A] connect [dict get $local_nets $net]
       set net [[$branch findITerm Y] getNet]
     }
     for {set along $step} {$along < $length} {set along [expr {$along + $step}]} {
@@ -426,6 +441,31 @@ foreach output $outputs {
     $iterm connect $net
   }
   odb::dbNet_destroy $below
+}
+
+# Let each gate tap drive its gates directly
+# The tree builder puts a level of buffers between a gate tap and its gates, which leaves the gated registers a
+# stage behind the ungated ones. The far banks' gated taps are the latest, and every other tap is balanced to them.
+foreach tap [concat {*}[dict values $taps]] {
+  if {![string match *_gate_tap* [$tap getName]]} {
+    continue
+  }
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+        remove_clock_buffer [$iterm getInst]
+        set found 1
+        break
+      }
+    }
+  }
+}
+
+# Legalize the trunk's trees before their taps are balanced
+if {[dict size $taps]} {
+  legalize
 }
 estimate_parasitics -placement
 
@@ -646,21 +686,97 @@ proc mean_arrival {pins clock} {
   return $means
 }
 
-# Balance the taps of each trunk
-# Every tap's registers are brought to the mean arrival of the latest tap's by delay buffers in front of it.
-dict for {clock buffers} $taps {
-  set means {}
-  foreach tap $buffers {
-    dict set means $tap [mean_arrival [registers_below [[$tap findITerm Y] getNet]] $clock]
+# Balance the taps of each trunk to a reference tap, by default the latest, and return the reference of each clock
+# Every tap's registers are brought to the mean arrival of the reference tap's by delay buffers in front of it.
+proc balance_taps {taps {references {}}} {
+  dict for {clock buffers} $taps {
+    set means {}
+    foreach tap $buffers {
+      dict set means $tap [mean_arrival [registers_below [[$tap findITerm Y] getNet]] $clock]
+    }
+    if {![dict exists $references $clock]} {
+      dict set references $clock [lindex [lsort -real -decreasing -index 1 [lmap {tap mean} $means {
+        list $tap [dict get $mean slow]}]] 0 0]
+    }
+    set latest [dict get $references $clock]
+    foreach tap $buffers {
+      set sink [get_pins [$tap getName]/A]
+      set targets [dict map {corner latest_mean} [dict get $means $latest] {
+        expr {[pin_arrival $sink $clock $corner] + $latest_mean - [dict get $means $tap $corner]}}]
+      delay_clock_pins [list [$tap findITerm A]] $sink $clock $targets [$tap getName]
+    }
+    puts [format "cts: %d taps of %s balanced to %.1f ps" [llength $buffers] $clock [dict get $means $latest slow]]
   }
-  set latest [lindex [lsort -real -decreasing -index 1 [lmap {tap mean} $means {list $tap [dict get $mean slow]}]] 0 0]
-  foreach tap $buffers {
-    set sink [get_pins [$tap getName]/A]
-    set targets [dict map {corner latest_mean} [dict get $means $latest] {
-      expr {[pin_arrival $sink $clock $corner] + $latest_mean - [dict get $means $tap $corner]}}]
-    delay_clock_pins [list [$tap findITerm A]] $sink $clock $targets [$tap getName]
+  return $references
+}
+set references [balance_taps $taps]
+
+# Take delay cells out of the chain in front of a head, or make them smaller, while some pins are late
+# The cells are the ones named after the chain, from the head back. Each step takes the change that the measured
+# table predicts to bring the pins' mean nearest their targets at both corners, and the loop stops when the
+# slow corner is within 5 ps or a step brings the pins no nearer.
+proc trim_delay_cells {head pins clock targets name} {
+  set head_pin [get_pins [[$head getInst] getName]/[[$head getMTerm] getName]]
+  set trims [dict merge [dict create "" {slow 0.0 fast 0.0}] $::delay_table]
+  set means [mean_arrival $pins $clock]
+  set errors [dict map {corner target} $targets {expr {[dict get $means $corner] - $target}}]
+  set error [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
+  while {[dict get $errors slow] > 5.0} {
+    set best ""
+    set best_error $error
+    set net [$head getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match ${name}_delay_buffer* [$driver getName]]} {
+        break
+      }
+      set delays [dict get $::delay_table [[$driver getMaster] getName]]
+      dict for {cell trim} $trims {
+        set predicted [tcl::mathfunc::max {*}[lmap corner {slow fast} {
+          expr {abs([dict get $errors $corner] - [dict get $delays $corner] + [dict get $trim $corner])}}]]
+        if {$predicted < $best_error} {
+          set best [list $driver $cell]
+          set best_error $predicted
+        }
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best driver cell
+    if {$cell eq ""} {
+      remove_clock_buffer $driver
+      refresh [list $head_pin]
+    } else {
+      $driver swapMaster [[ord::get_db] findMaster $cell]
+      refresh [list [get_pins [$driver getName]/A] [get_pins [$driver getName]/Y]]
+    }
+    set means [mean_arrival $pins $clock]
+    set errors [dict map {corner target} $targets {expr {[dict get $means $corner] - $target}}]
+    set before $error
+    set error [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
+    if {$error >= $before} {
+      break
+    }
   }
-  puts [format "cts: %d taps of %s balanced to %.1f ps" [llength $buffers] $clock [dict get $means $latest slow]]
+}
+
+# Legalize the taps' delay cells and balance the taps again
+# Legalizing spreads each tap's stacked delay cells over the nearby rows, and the cells' delays change with their
+# neighbours' loads and slews, which left taps up to 28 ps later than the reference. Late taps have their delay
+# cells trimmed, and early ones get more.
+if {[dict size $taps]} {
+  legalize
+  estimate_parasitics -placement
+  dict for {clock buffers} $taps {
+    set reference [dict get $references $clock]
+    set targets [mean_arrival [registers_below [[$reference findITerm Y] getNet]] $clock]
+    foreach tap $buffers {
+      trim_delay_cells [$tap findITerm A] [registers_below [[$tap findITerm Y] getNet]] $clock $targets [$tap getName]
+    }
+  }
+  balance_taps $taps $references
 }
 
 # Hang each clock gate where its registers meet the mean of the ungated ones
@@ -833,6 +949,23 @@ proc choose_delay_cells {errors} {
 # latest trunk net that still leaves room for the plan, and delay cells from the measured table make up the rest
 # at both corners.
 if {[dict size $batch_pins]} {
+
+  # Give each trunk node a buffer of its own for the macros
+  # On the trunk's nets, the macros' branch buffers slowed each stage toward the far banks by 5 to 10 ps, and
+  # moved the balanced taps by as much again. A macro that the node's buffer would make late still joins the node's
+  # own net, since the next earlier node can be 300 um away.
+  set macro_nodes {}
+  set node_buffers {}
+  dict for {clock nodes} $trunk_nodes {
+    set count 0
+    foreach node $nodes {
+      lassign $node point net
+      set buffer [new_clock_buffer BUFx16f_ASAP7_75t_$clock_vt ${clock}_node[incr count] $point]
+      [$buffer findITerm A] connect $net
+      lappend node_buffers $buffer
+      dict lappend macro_nodes $clock [list $point [[$buffer findITerm Y] getNet]] $node
+    }
+  }
   set means {}
   foreach clock [dict keys $roots] {
     dict set means $clock [mean_of [lindex [::clock_arrival::measure $clock] 1]]
@@ -842,7 +975,7 @@ if {[dict size $batch_pins]} {
     set clock [dict get $macro_clocks $inst]
     lassign [[lindex $iterms 0] getAvgXY] -> pin_x pin_y
     set pin [list $pin_x $pin_y]
-    set nearest [lindex [lsort -real -index 1 [lmap node [dict get $trunk_nodes $clock] {
+    set nearest [lindex [lsort -real -index 1 [lmap node [dict get $macro_nodes $clock] {
       list $node [distance [lindex $node 0] $pin]}]] 0 0]
     foreach iterm $iterms {
       $iterm connect [lindex $nearest 1]
@@ -861,7 +994,7 @@ if {[dict size $batch_pins]} {
   # Choose each driver's trunk net from the arrivals of this one state
   # A net farther from the pin is assumed to add 0.4 ps/um of wire ahead of the driver.
   set node_arrivals {}
-  dict for {clock nodes} $trunk_nodes {
+  dict for {clock nodes} $macro_nodes {
     foreach node $nodes {
       set net [lindex $node 1]
       dict set node_arrivals $net [pin_arrival [get_pins [[[$net getFirstOutput] getInst] getName]/Y] $clock slow]
@@ -874,7 +1007,7 @@ if {[dict size $batch_pins]} {
     set offset [expr {[pin_arrival $sink $clock slow] - [dict get $node_arrivals $net]}]
     set pin [lmap value $location {expr {round($value * $dbu)}}]
     set current [distance $point $pin]
-    set nodes [dict get $trunk_nodes $clock]
+    set nodes [dict get $macro_nodes $clock]
     set chosen [lindex $nodes 0 1]
     foreach node $nodes {
       lassign $node node_point candidate
@@ -887,13 +1020,22 @@ if {[dict size $batch_pins]} {
     dict set choices $inst $chosen
   }
   set node_points {}
-  foreach node [concat {*}[dict values $trunk_nodes]] {
+  foreach node [concat {*}[dict values $macro_nodes]] {
     dict set node_points [lindex $node 1] [lindex $node 0]
   }
   dict for {inst net} $choices {
     set branch [lindex [dict get $items $inst] 7]
     [$branch findITerm A] connect $net
     $branch setLocation {*}[dict get $node_points $net]
+  }
+
+  # Remove the node buffers that no macro chose
+  foreach buffer $node_buffers {
+    set net [[$buffer findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
   }
   estimate_parasitics -placement
 
@@ -934,6 +1076,18 @@ if {[dict size $batch_pins]} {
     puts [format "cts: macro %s at %.1f / %.1f ps, planned at %.1f / %.1f ps, joined at %.1f ps" [$inst getName] \
       [pin_arrival $sink $clock slow] [pin_arrival $sink $clock fast] [dict get $targets slow] [dict get $targets fast] \
       [dict get $node_arrivals [dict get $choices $inst]]]
+  }
+
+  # Legalize the delay cells and the macros' drivers, and trim the chains of the late pins
+  # Behind a branch's long wire the slow input edge makes a delay cell up to a third slower than in the table.
+  legalize
+  estimate_parasitics -placement
+  foreach clock [dict keys $roots] {
+    dict set means $clock [mean_of [lindex [::clock_arrival::measure $clock] 1]]
+  }
+  dict for {inst item} $items {
+    lassign $item driver sink clock targets name
+    trim_delay_cells [$driver findITerm A] [list $sink] $clock [macro_targets $inst $clock [dict get $means $clock]] $name
   }
 }
 
