@@ -141,3 +141,32 @@ Open
 - The insertion delay is about 430 ps at the latest register against the 350 ps limit. The entry and first trunk buffers drive 18 and 15 long branches, one to each near tap and its delay chain, and take 54 and 50 ps, and the far taps' trees add 60 to 100 ps after the trunk. A trunk whose near taps branch off through a strong buffer each would remove most of the first cost.
 - Setup misses by 78.1 ps at the slow corner after repair, from bank 4's post address registers to its verdict rows: the launching register sits on a three-level leaf of its tap (442 ps) and the capturing row on its gate's tree (373 ps).
 - Hold at the fast corner misses by up to 4.7 ps on lane 3's ingress inputs, which repair leaves alone.
+
+Trunk stages and gate taps
+--------------------------
+
+The tree of commit 990df08 came out at 399.2 ps mean and 435.9 ps max at the slow corner after repair, against the plan's 290 ps for the registers. Its arrivals, read stage by stage on ``cts_tree.odb``, showed four causes.
+
+- The port buffer's net was typed as a signal net. It was estimated as one (30 ps to the entry buffer, against 14 ps on the clock's layer), and the wire improvement after repair, which holds only cells that drive clock nets, moved the port buffer from x 1.2 to 51.2 um. Insertion rose by about 15 ps during repair for that reason.
+- The trunk buffers also served as fanout points. The entry buffer drove 12 branches (a 47 ps stage), the first repeater 10 (42 ps, seven of them macro branches) and the second 7 (35 ps).
+- The tree builder put a level of buffers between each gate tap and its gates. The gated tap of bank 4 reached its registers at 394 ps while the near taps, without their delay cells, reached theirs at 232 to 266 ps, and every tap was delayed to the latest, with up to 157 ps of delay cells in front of one tap.
+- Legalizing the stacked delay cells, whose delay grows behind a slow input edge (one HB4 measured 77 to 83 ps against 69.6 ps in the table), left taps up to 28 ps later than the tap they were balanced to.
+
+The tree script now types the port net as a clock net, feeds the short branches at the entry through a buffer of their own, hangs the macros on a buffer at each trunk node, lets each gate tap drive its gates, and legalizes the tree before it balances the taps, then trims the delay cells of late taps and macro chains after legalization (commit ffb0521). The lane's clock-tree stage gives a byte-identical database with the new script.
+
+Figures from the stage's own reports, on the placement of 990df08, run with three threads:
+
+===========================================  ========================  ========================
+Slow corner unless stated                    990df08                   ffb0521
+===========================================  ========================  ========================
+Insertion before repair, min / mean / max    362.5 / 384.9 / 416.0     300.6 / 332.8 / 353.9
+Insertion after repair, min / mean / max     375.9 / 399.2 / 435.9     300.4 / 333.3 / 350.3
+Skew after repair                            60.0                      49.9
+Fast corner after repair, mean / skew        229.4 / 38.1              198.2 / 29.9
+Largest macro or lane pin error              11.1                      8.1
+Setup worst / total after repair             -3.2 / -3.2               -24.8 / -59.5
+Fast hold worst / total after repair         -12.7 / -1,220            -2.4 / -6.3
+Hold buffers                                 1,561                     967
+===========================================  ========================  ========================
+
+The entry buffer's stage fell from 47 to 36 ps and the repeaters' outputs came 32 and 26 ps earlier. The latest tap, bank 4's gated one, now reaches its registers at 335.4 ps mean. What remains above the plan is the trunk itself, about 12 ps of drift from the macros hung after the second balancing, and the spread inside single taps (the fold's tap runs from 300.6 to 353.9 ps, one leaf of 30 sinks across 83 um). The setup miss after repair is bank 4's 256x64 read into ``g_bank[4].u_bank.done_flags[1]_reg``, which was not looked into further. ICGx5 gates (setup -11.6 ps, but the worst gate slew on the scan enable pins rose from 322 to 380 ps) and hanging the macros on the port net (a far macro then hung on a 305 um wire) were tried and not kept. The flat insertion, with the lanes' own registers about 130 ps below their pins, was not measured on this tree.

@@ -98,3 +98,23 @@ The pins along the notch stand clear of the die boundary, so ``place_pin`` does 
     [INFO DRT-0199]   Number of violations = 589.
 
 The first iteration took about 15 minutes and each later one 10 to 25. After the tenth iteration 589 violations were left, falling by about 10 an iteration, and the run was ended with the session, so no routed database was written. The report of the fifth iteration (1,806 violations) showed end-of-line keep-out (781), shorts (414), metal spacing (243), end-of-line spacing (183) and cut spacing (122), and 1,780 of them lay in the far banks and finalize (x 200 to 300 um, y 0 to 40 um). The far banks' strips and finalize are therefore still the densest routing on the die after the wires were shortened, and they are where the next floorplan or placement change must go.
+
+Fifth detailed routing
+----------------------
+
+The placement of 3bd9019 showed why the far banks held the violations. The wire improvement, which has no density target, had packed each far bank's cells against the 256x64 macro's pin edge, at 95 to 105% of the rows in 5 um bins, and left the east third of the strip at 5 to 20%. The west banks sat at an even 75%. In the last legalization and the wire improvement, each far bank's movable cells are now padded by three sites on their right (commit 990df08). Replayed on the 3bd9019 tree, one site kept the packed part at about 88% and three sites at 75 to 80%, for 5% more placed wire (355,298 um against 338,566). The padding comes off after the improvement, since a held clock gate's padding had failed the placement check (DPL-0011).
+
+On 990df08 the far strips peaked at 84%. The placement came out at -74.2 ps (ideal clocks), the tree at 384.9 ps mean and 416.0 ps max before repair, global routing used 559,634 um with no overflow, and repair left -15.6 ps of setup and -1.8 ps of fast hold. Detailed routing went only a little faster than before:
+
+=========  ==========  =========
+Iteration  3bd9019     990df08
+=========  ==========  =========
+0          51,404      49,994
+1          22,543      21,508
+2          21,148      19,750
+3          5,438       4,572
+4          2,572       2,332
+5          1,786       1,605
+=========  ==========  =========
+
+In the fifth iteration's report, 1,547 of the 1,605 violations still lay in the far banks' strips, between x 216 and 230 um in bank 3 and 280 and 290 um in bank 4, on M2 (641), M3 (450) and M4 (285). The nets named most often are the verdict tables' posting nets, decoded selects of 17 to 64 pins each that run to rows of AO33x2 and AO221x1 cells across the whole strip, and the supply rails (205). The padding therefore did not touch the cause, which lies in the verdict tables' wiring rather than in the cells' density. The west banks hold the same tables at 75% and route, so what differs in the far banks has yet to be found. The run was stopped after the fifth iteration, because at the earlier rate it would not have finished in the session, and the routing was started again with a limit of five iterations on the tree below.
