@@ -1151,7 +1151,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
 }
 legalize
 if {$improve_wires} {
-  improve_wires $region_padding
+  improve_wires
 }
 check_placement -verbose
 estimate_parasitics -placement

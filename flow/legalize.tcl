@@ -50,7 +50,7 @@ proc legalize {args} {
 # Shorten the wires of a legal placement, with the clock tree's cells held in place
 # Spreading the units into their regions row by row, and legalizing repair's buffers among full rows, leaves the
 # wires far longer than the detailed placer's own swaps and moves do.
-proc improve_wires {padding} {
+proc improve_wires {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -66,40 +66,12 @@ proc improve_wires {padding} {
   foreach inst $held {
     $inst setPlacementStatus LOCKED
   }
-  set padded [pad_regions $padding]
   set lifted [lift_regions]
-  if {[llength $padded]} {
-    detailed_placement
-  }
   improve_placement
   rejoin_regions $lifted
-  if {[llength $padded]} {
-    set_placement_padding -right 0 -instances $padded
-  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-}
-
-# Pad the movable cells of the named regions on their right, by a number of sites for each region, and return them
-# The held clock cells get no padding, because the legalizer cannot move them out of their neighbours' way.
-proc pad_regions {padding} {
-  set padded {}
-  foreach region [[ord::get_db_block] getRegions] {
-    if {![dict exists $padding [$region getName]]} {
-      continue
-    }
-    set insts [concat {*}[lmap group [$region getGroups] {$group getInsts}]]
-    set names [lmap inst $insts {expr {[$inst getPlacementStatus] eq "PLACED" ? [$inst getName] : [continue]}}]
-    set cells [concat {*}[lmap name $names {get_cells -quiet $name}]]
-    if {[llength $cells] != [llength $names]} {
-      utl::error FLW 8 "[$region getName]: [llength $cells] of [llength $names] cells found for padding"
-    }
-    set_placement_padding -right [dict get $padding [$region getName]] -instances $cells
-    puts "legalize: [llength $cells] cells of [$region getName] padded by [dict get $padding [$region getName]] sites"
-    lappend padded {*}$cells
-  }
-  return $padded
 }
 
 # Make the lifted regions again, each with the members that stand inside it

@@ -140,6 +140,26 @@ foreach region [$block getRegions] {
     set y0 [expr {max([$box yMin], $y0 - 1000)}]
     set y1 [expr {min([$box yMax], $y1 + 1000)}]
   }
+
+  # Spread a unit that global placement left mostly beside its box evenly over the box's width, in its own order
+  # Such a unit was packed from the box's edge row by row, which kept its order only within each row. The far
+  # banks' verdict tables lay 35 to 80 um west of their strips, and their two-pin nets came out three to five
+  # times as long as in global placement.
+  set outside 0
+  foreach x $xs {
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      incr outside
+    }
+  }
+  if {2 * $outside > [llength $xs]} {
+    set passed 0
+    set spread {}
+    foreach unit [lsort -integer -index 0 $units] {
+      lappend spread [lreplace $unit 0 0 [expr {$x0 + round(double($x1 - $x0) * $passed / $total)}]]
+      incr passed [[[lindex $unit 2] getMaster] getWidth]
+    }
+    set units $spread
+  }
   set first_row [expr {[$core yMin] + (($y0 - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
   set rows [expr {max(1, ($y1 - $first_row) / $row_height)}]
   set share [expr {double($total) / $rows}]
@@ -486,7 +506,7 @@ join_regions
 legalize -max_displacement {100 60}
 source flow/$design/backend.tcl
 if {$improve_wires} {
-  improve_wires $region_padding
+  improve_wires
 }
 optimize_mirroring
 check_placement -verbose

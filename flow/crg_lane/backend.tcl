@@ -9,9 +9,6 @@ set hold_margin 15
 # The lane has no regions and routes without overflow, and its signed-off layout was made without this step.
 set improve_wires 0
 
-# Pad no cells
-set region_padding {}
-
 # Keep every supply via stack
 # The context macro's pins route, and the lane's drop is set at that macro's own stacks.
 set macro_pin_clearance 0

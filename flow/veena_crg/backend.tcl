@@ -12,12 +12,6 @@ set hold_margin 5
 # strips, and with this step it needed 515,000 um of wire instead of 819,000 and had no overflow.
 set improve_wires 1
 
-# Pad the far banks' cells by three sites in the last legalizations
-# The wire improvement packed each far bank's cells against the 256x64 macro's pin edge at 95 to 100% of the
-# rows, and left the strip's east third nearly empty. Detailed routing stalled there at about 590 violations. With
-# three sites the packed part stays near 75%, as in the west banks, which route clean, for 5% more placed wire.
-set region_padding [dict create bank_3 3 bank_4 3]
-
 # Keep supply via stacks 3 um clear of each SRAM's pin edge
 # Added against DRT-0255 on the SRAM pins, whose cause turned out to be the pins' offset from the M4 tracks.
 # A routing without the band has not been run.
