@@ -51,6 +51,16 @@ top tenth clock tree            veena_crg  3bd9019  clock tree        -28.2     
 top fourth global route         veena_crg  3bd9019  global route      -1.0      -1.8        -2.3       0         n/a       not read
 top fourth detailed route       veena_crg  3bd9019  route, ended      n/a       n/a         n/a        0         589       not read
 lane sign-off, pin stacks       crg_lane   bdf9207  sign-off          +22.1     0           10.3       0         0         1,402
+top twelfth placement           veena_crg  990df08  placement         -74.2     -1,105.9    35.7       n/a       n/a       7,094
+top eleventh clock tree         veena_crg  990df08  clock tree        -3.2      -3.2        -12.7      n/a       n/a       not read
+top fifth global route          veena_crg  990df08  global route      -15.6     -33.1       -1.8       0         n/a       not read
+top fifth detailed route        veena_crg  990df08  route, stopped    n/a       n/a         n/a        0         1,605     not read
+top twelfth clock tree          veena_crg  ffb0521  clock tree        -24.8     -59.5       -2.4       n/a       n/a       not read
+top sixth global route          veena_crg  ffb0521  global route      -3.6      -6.7        +1.5       0         n/a       not read
+top sixth detailed route        veena_crg  ffb0521  route, GDS        -71.9     -2,425.4    -1.9       0         1,203     7,311
+top thirteenth placement        veena_crg  218d73a  placement         -15.6     -37.7       35.3       n/a       n/a       7,127
+top thirteenth clock tree       veena_crg  218d73a  clock tree        +6.6      0           -12.7      n/a       n/a       not read
+top seventh global route        veena_crg  218d73a  global route      -15.1     -40.3       -2.0       0         n/a       not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:

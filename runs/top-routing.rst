@@ -118,3 +118,49 @@ Iteration  3bd9019     990df08
 =========  ==========  =========
 
 In the fifth iteration's report, 1,547 of the 1,605 violations still lay in the far banks' strips, between x 216 and 230 um in bank 3 and 280 and 290 um in bank 4, on M2 (641), M3 (450) and M4 (285). The nets named most often are the verdict tables' posting nets, decoded selects of 17 to 64 pins each that run to rows of AO33x2 and AO221x1 cells across the whole strip, and the supply rails (205). The padding therefore did not touch the cause, which lies in the verdict tables' wiring rather than in the cells' density. The west banks hold the same tables at 75% and route, so what differs in the far banks has yet to be found. The run was stopped after the fifth iteration, because at the earlier rate it would not have finished in the session, and the routing was started again with a limit of five iterations on the tree below.
+
+Sixth detailed routing, the first routed top
+--------------------------------------------
+
+The database of commit 990df08's placement, with the clock tree of commit ffb0521 and detailed routing ended after its fifth iteration (commit 0d320f4), is the first routed top. It has the SRAM and lane layouts merged into its GDS (``final.gds``), and the sign-off run on it is recorded in runs/top-signoff.rst. Global routing used 557,716 um with no overflow, and its repair added 339 hold buffers and left -3.6 ps of setup and +1.5 ps of fast hold. Detailed routing went 48,503, 20,763, 19,344, 4,295, 1,948 and 1,203 violations in its six passes, and 1,134 of the last 1,203 lie in the far banks' strips (M2 530, M3 382, M4 197). The flow's own extraction then read::
+
+    slow: setup worst -71.9 ps, total -2425.4 ps; hold worst 1.0 ps, total 0.0 ps
+    fast: setup worst 262.1 ps, total 0.0 ps; hold worst -1.9 ps, total -4.3 ps
+    slow: 6772 registers, insertion min 299.1 mean 332.2 max 356.9, skew 57.8
+    fast: 6772 registers, insertion min 184.2 mean 199.6 max 221.9, skew 37.7
+    largest macro pin error 16.8 ps
+
+Every setup path worse than -45 ps runs from a far bank's post registers (``post_local``, ``post_address``) into its verdict rows, and 238 pins break the slew limit, the worst on bank 4's verdict table (470 ps against 320). Setup had been -3.6 ps on the global routes, so the extracted wires of the far banks' verdict tables, not the tree, cost the 68 ps.
+
+Cause of the far banks' wiring
+------------------------------
+
+Global placement runs with the regions lifted, and it left 79% of each far bank's cells outside its strip (bank 3's median x at 176 um for a strip from 210 to 238 um), against 28 to 53% for the west banks. The row-by-row spread then packed such a unit from the strip's edge and kept its order only within each row, so the verdict tables' two-pin nets came out at 1.2 to 1.35 um in x and y, against 0.6 um in the west banks, and the padding kept the wire improvement from shortening them again. Pin access (no pin without an access point in any strip) and the supply stacks (the same columns per um in every strip) are no different from the west banks, and the far strips are less full. Their extra load is on M4 to M7, which global routing used at 35 and 30 to 32% in the west strips and at 52 and 41 to 43% in the far ones.
+
+A unit with more than half its cells outside its box now has them spread evenly over the box's width in global-placement order before the rows are filled, and the padding is gone (commit 218d73a). A global routing with half of M2 to M4 taken away over the strips (three congestion iterations) serves as a quick test, because the normal one reports no overflow in either case:
+
+================================  ===============  ===============  ==========  ============  ==============
+Database                          Bank 3 overflow  Bank 4 overflow  West banks  Global wire   Setup
+================================  ===============  ===============  ==========  ============  ==============
+990df08 placement                 3,628 gcells     2,926            4 / 1       585,000 um    -74.2 ps
+218d73a placement                 2                0                2 / 2       498,000 um    -15.6 ps
+990df08 with the ffb0521 tree     2,227            2,475            8 / 1       585,000 um    -24.8 ps
+218d73a with the ffb0521 tree     6                7                14 / 0      500,000 um    +6.6 ps
+================================  ===============  ===============  ==========  ============  ==============
+
+Setup is the flow's estimate at the stage (ideal clocks at placement, after repair with the tree). These figures come from placement and clock-tree scripts run outside make with three threads. The verdict tables' two-pin nets now measure 0.55 and 0.48 um in bank 3, against 0.60 and 0.54 um in bank 0. The far strips still carry about twice the west strips' wire from nets that leave them (12,900 and 11,600 um), from finalize's cells and buffers that stand in bank 3's strip and bank 4's cells at bank 3's east end. Detailed routing has not been run on 218d73a.
+
+The same change run through ``make route`` with eight threads, up to the repair after global routing, gave:
+
+=====================================  ===========================
+Stage (218d73a)                        Figure
+=====================================  ===========================
+Placement, setup (ideal clocks)        -15.6 ps, total -37.7 ps
+Tree after repair, SS                  336.0 mean, 347.2 max, skew 55.4 ps
+Macro and lane pins                    within 8.9 ps of plan
+Hold buffers of the tree's repair      905
+Global routing                         489,338 um, no overflow
+After its repair, setup SS / hold FF   -15.1 ps / -2.0 ps
+=====================================  ===========================
+
+The run was stopped when detailed routing began.
