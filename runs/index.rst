@@ -58,6 +58,7 @@ top fifth detailed route        veena_crg  990df08  route, stopped    n/a       
 top twelfth clock tree          veena_crg  ffb0521  clock tree        -24.8     -59.5       -2.4       n/a       n/a       not read
 top sixth global route          veena_crg  ffb0521  global route      -3.6      -6.7        +1.5       0         n/a       not read
 top sixth detailed route        veena_crg  ffb0521  route, GDS        -71.9     -2,425.4    -1.9       0         1,203     7,311
+top sign-off, first routed      veena_crg  ffb0521  sign-off          -71.9     -2,449      -1.8       0         153       7,311
 top thirteenth placement        veena_crg  218d73a  placement         -15.6     -37.7       35.3       n/a       n/a       7,127
 top thirteenth clock tree       veena_crg  218d73a  clock tree        +6.6      0           -12.7      n/a       n/a       not read
 top seventh global route        veena_crg  218d73a  global route      -15.1     -40.3       -2.0       0         n/a       not read
@@ -73,6 +74,8 @@ Records:
 - runs/lane-power-grid.rst: the grid variants judged by their drop, the rail-following M8 straps, and the stacks along the macro pins and at the rail ends that brought the lane's drop under 0.5%.
 - runs/lane-third-pass.rst: the lane routed on the new grid.
 - runs/top-clock-tree.rst: the top's first clock tree, its arrivals and why hold repair could not close it; the second pass with the port buffer at the pin, gate taps and macros hung in one batch, and the lanes moved onto the track grid.
-- runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, and the first detailed routing.
+- runs/top-clock-tree.rst also holds the lighter trunk of ffb0521 that brought the tree to about 333 ps.
+- runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, the detailed routings, the first routed top, and the far banks' spread.
+- runs/top-signoff.rst: the first sign-off run of the routed top and the project's own scripts on it.
 
 runs/signoff.csv holds the main figures of the lane's last whole sign-off run, written by ``signoff run signoff/crg_lane.toml --record`` (commit 405311d), which its record check compares with later runs.

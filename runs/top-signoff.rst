@@ -1,0 +1,51 @@
+Top sign-off, first routed top
+==============================
+
+``signoff run signoff/veena_crg.toml -j 6`` was run on the first routed top: the placement of commit 990df08, the clock tree of commit ffb0521 and five detailed routing passes (commit 0d320f4), built with the lane of d10212c's flow, which is also the lane of the lane's sign-off run that the top's levels check reads (runs/top-routing.rst). The project's own scripts ran on the same database and on sign-off's parasitics. The figures below are from those runs. The lane's newer grid (commit bdf9207) and the spread of commit 218d73a are not in this database.
+
+Sign-off checks
+---------------
+
+Every check that has something to judge on the routed top was run. Those that found nothing to fail, but still stood in the pending list from before the top was routed, are antenna, structure, placement, crossings, equiv, grid, parasitics, corners, power, ir, exceptions, clocks, constrained, sdc and gatesim, and their rows are now removed. Design, bench, coverage, size, lock, goals and mutants passed outright. The verdict is SIGNOFF FAIL, since those fifteen rows failed for being stale, and after them what fails is:
+
+=============  ==============================================================================================
+Check          Finding
+=============  ==============================================================================================
+slack          setup at SS in func -71.9 ps, 132 of 15,561 endpoints, -2.449 ns in all; hold at FF -1.8 ps in func and shift, 3 endpoints
+electrical     238 pins over the 320 ps slew limit at SS (50 at TT and FF), the worst 470.7 ps in bank 4's verdict table; 1,134 input ports run into the lanes' pins with no buffer in the top
+routing        the router's 1,203 violations, 1,134 of them in the far banks' strips
+lvs            63 shorts, the router's own shorts among them (VDD to VSS to signal nets in bank 3's verdict table)
+macros         the lane's LEF at the top differs from its routed views on the LVTN, LVTP, RVTN and RVTP obstructions
+rtl            237 of 6,867 registers' next states differ from the RTL (``u_ring.u_crg_regs.count[1]`` first); 12 RTL registers and 128 netlist registers have no partner
+drc            153 markers in 9 classes that stock blocks do not break, on 103 of the die's 512 windows: the router's spacing and shorts in the far banks, 84 of M4.W.3 at lane 2's context macro, whose pins the lane's own run takes as a black box, and 2 of M7.W.5 at (132.68, 1.10)
+levels         the lane's sign-off run that the top reads is that of the lane it holds (d10212c's flow), which is OPEN on its drop
+record         runs/signoff.csv has no row for the top yet
+=============  ==============================================================================================
+
+The worst setup paths all run from a far bank's post registers into its verdict rows::
+
+    fail setup/func/SS: -0.071927 ns (at least 0), g_bank[3].u_bank.post_local[1]_reg/QN to g_bank[3].u_bank.u_verdicts.g_row[10].u_gate.u_cell/ENA; 132 of 15561 endpoints miss, by 2.449 ns in all
+    fail hold/func/FF: -0.001813 ns (at least 0), u_queue.cp_crc[24]_reg/QN to u_queue.g_entry[10].entry[9]_reg/SI; 3 of 15561 endpoints miss, by 0.003377 ns in all
+
+The drop is within the top's 2.5% share on both rails, fed at the M9 points of the top's power sources (``ir/VDD.log`` and ``ir/VSS.log``)::
+
+    VDD  Worstcase IR drop: 8.10e-03 V  Percentage drop  : 1.16 %
+    VSS  Worstcase IR drop: 7.26e-03 V  Percentage drop  : 1.04 %
+
+The rtl check compares the final netlist with the RTL by proof and, where the proof is incomplete, over random cycles. The equiv check proves the final netlist equal to the synthesized one, and gatesim passes the testbench on both netlists, so the difference lies between the RTL as the check reads it and the synthesized netlist. Its cause was not looked into. The macros difference is only on the implant layers, whose obstructions follow the lane's cells: the top's database still holds the lane's placed abstract next to the routed one that the clock-tree stage swaps in.
+
+Project scripts
+---------------
+
+==================  =======  ======
+Script              Verdict  Result
+==================  =======  ======
+flat timing         fail     func SS setup -71.9 ps (TNS -2,435.2 ps), hold +2.5 ps; shift SS setup +684.5 ps, hold +3.4 ps; func FF hold -2.6 ps (TNS -5.0 ps); shift FF hold -2.2 ps
+clock report, SS    fail     9,968 registers at 299.1 min, 329.5 mean, 356.9 max; insertion 356.9 ps (limit 350), skew 57.8 ps; 18 macro clock pins within 14.0 ps
+clock report, FF    pass     insertion 221.9 ps, skew 37.7 ps; macro clock pins within 10.7 ps
+cell budgets        pass     hold buffers 2.57% of the block's cell area (lane 4.23%, top 1.30%), SLVT 0%
+scan shift          pass     16 top chains (665 flops each at most) and the lane's 2, on the final netlists
+four-state          pass     no control output unknown after reset (RTL)
+==================  =======  ======
+
+The flat hold misses at FF are ``rst_n`` into ``reset_pin_n_reg`` (-2.6 ps in func, -2.2 ps in shift), a path that sign-off times with the reset's own budget, and the completion queue's scan input seen above. The register ring's clock has 122 registers with 124.5 ps insertion at SS.
