@@ -436,7 +436,7 @@ The top counts each lane tile whole, because a tile holds its own cells at 50%. 
 Regions
 ~~~~~~~
 
-Coordinates are in um from the south-west corner. Each region is sized from its own cells at the synthesis. A west bank is sized at 75% with its two macros over the 42 um height of a macro. Finalize at 50% and the far banks share the south band. Its height is chosen so that together they fill the south edge from the west bank column to the east side, and it is at least a macro height and its halo. A far bank's cells crowd into the strip between its macros, and every net from the rest of the core enters that strip from the band above it or over a macro, so it is sized at 50%. At 60% its strip was 75% full. Global routing overflowed there at both sizes until the placed wires were shortened (runs/top-routing.rst). Each region also holds its own stage of the core reset. The fold takes the band above them, and the ring region is as tall as its cells need at 50% between the west banks and the notch.
+Coordinates are in um from the south-west corner. Each region is sized from its own cells at the synthesis. A west bank is sized at 75% with its two macros over the 42 um height of a macro. Finalize at 50% and the far banks share the south band. Its height is chosen so that together they fill the south edge from the west bank column to the east side, and it is at least a macro height and its halo. A far bank's cells crowd into the strip between its macros, and every net from the rest of the core enters that strip from the band above it or over a macro, so it is sized at 50%. At 60% its strip was 75% full. Global routing overflowed there at both sizes until the placed wires were shortened (runs/top-routing.rst). Global placement runs without the regions and leaves most of a far bank's cells west of its strip, so such a unit is spread over its region's width in global-placement order before its rows are filled. Packed from the strip's edge instead, the verdict tables' nets came out twice as long as in the west banks. Each region also holds its own stage of the core reset. The fold takes the band above them, and the ring region is as tall as its cells need at 50% between the west banks and the notch.
 
 The utilization below is from the placement of commit 4af21a0 (``make check-floorplan LEVEL=veena_crg``), with macros counted as placed area as section Floorplan check defines it. The top's core outside the lane column holds 7,091 um\ :sup:`2` of cells and 5,387 um\ :sup:`2` of macros in 23,397 um\ :sup:`2`, which is 53.3%. Placement adds taps, port buffers and repair to the synthesized cells.
 
@@ -578,7 +578,7 @@ Clock plan
 
 The clock enters at the middle of the west edge and passes through the gap between lane 1 and lane 2. The top builds one tree from it, with a trunk along the inner corner of the L and strong buffers (``BUFx12f`` class). The farthest bank is about 340 um from the clock pin (about 280 um east and 55 um south). At about 0.85 ps/um a ``BUFx4`` trunk spends near 290 ps on that distance alone, and the estimate at the far-bank leaves is near 430 ps, beyond the 350 ps insertion limit. The trunk is therefore built from stronger buffers on M7.
 
-The tree is built as follows. A port buffer stands at the pin in the rows of the gap, and an entry buffer on the first rows east of bank 1's 256x64 macro. The registers are grouped around 12 taps by their places, and each tap is joined to the nearest trunk buffer with a repeater every 100 um (``BUFx16f``). A tap less than 100 um from its trunk buffer starts from a buffer of its own placed at that trunk buffer, so that a trunk buffer drives short stubs and not every branch's wire. The clock gates of each group get a tap of their own beside the registers' tap, and a gate of more than 48 registers is split by place. The tree builder makes the trees below the taps and the gates, and delay buffers in front of each tap then bring every tap's registers to the latest tap's mean. The macros and lanes are hung last: a driver at each clock pin, fed by a buffer at its trunk buffer, joins the latest trunk net that still leaves room for its plan, and delay cells bring it to plan at both corners. Clock nets that drive no register are routed on M6 and M7, which have about 12 ohm/um against 19 on M5.
+The tree is built as follows. A port buffer stands at the pin in the rows of the gap, and its net is a clock net, so that the placer holds it there. An entry buffer stands on the first rows east of bank 1's 256x64 macro. The registers are grouped around 12 taps by their places, and each tap is joined to the nearest trunk buffer with a repeater every 100 um (``BUFx16f``). The entry buffer drives the trunk's wires and one local buffer, and each tap less than 100 um from the entry starts from a buffer of its own on that local buffer. Taps near a repeater join the repeater's net directly, so that the far taps see no extra stage at each node. The clock gates of each group get a tap of their own beside the registers' tap, which drives the gates directly, and a gate of more than 48 registers is split by place. The tree builder makes the trees below the register taps and the gates, and delay buffers in front of each tap then bring every tap's registers to the latest tap's mean. After the delay buffers are legalized the late taps' chains are trimmed and the early ones lengthened once more. The macros and lanes are hung last: a driver at each clock pin, fed by a buffer at a trunk node, joins the latest trunk net that still leaves room for its plan, and delay cells bring it to plan at both corners, trimmed again after legalization. Clock nets that drive no register are routed on M6 and M7, which have about 12 ohm/um against 19 on M5.
 
 Each sink gets a planned arrival. Registers are planned at 290 ps at the slow corner. With the 80 ps skew spread evenly about the plan the latest register lands at 330 ps, 20 ps under the 350 ps limit, and up to 60 ps of the spread may fall late.
 
