@@ -32,7 +32,7 @@ The drop is within the top's 2.5% share on both rails, fed at the M9 points of t
     VDD  Worstcase IR drop: 8.10e-03 V  Percentage drop  : 1.16 %
     VSS  Worstcase IR drop: 7.26e-03 V  Percentage drop  : 1.04 %
 
-The rtl check compares the final netlist with the RTL by proof and, where the proof is incomplete, over random cycles. The equiv check proves the final netlist equal to the synthesized one, and gatesim passes the testbench on both netlists, so the difference lies between the RTL as the check reads it and the synthesized netlist. Its cause was not looked into. The macros difference is only on the implant layers, whose obstructions follow the lane's cells: the top's database still holds the lane's placed abstract next to the routed one that the clock-tree stage swaps in.
+The rtl check compares the final netlist with the RTL by proof and, where the proof is incomplete, over random cycles. The equiv check proves the final netlist equal to the synthesized one, and gatesim passes the testbench on both netlists, so the difference lies between the RTL and the synthesized netlist's registers. The unpaired registers are all in finalize. Synthesis merged the address registers of finalize's two weight tables (``seeded_length`` and ``low_segments``) into the tables' read ports and mapped them as 64 registers on the tables' outputs, which keep the generic names ``u_finalize.g*`` in ``synth.v``. Such a netlist can equal the RTL cycle for cycle at its ports without equalling it register for register. The check also reports registers outside finalize as differing, the ring's counters first, and how they depend on the unpaired ones was not traced. Registering the looked-up weights in the RTL, or synthesis with ``-nordff``, would keep the RTL's registers. Neither was tried. The macros difference is only on the implant layers, whose obstructions follow the lane's cells: the top's database still holds the lane's placed abstract next to the routed one that the clock-tree stage swaps in.
 
 Project scripts
 ---------------

@@ -48,7 +48,7 @@ Open:
 - The far banks' verdict tables. Global placement left their cells beside their strips and the row-by-row spread scrambled them, so their wires came out twice as long as in the west banks. On the routed top this gives the setup miss (-71.9 ps), the slew misses (238 pins), and 1,134 of the router's 1,203 violations with the DRC and LVS markers that follow from them. Commit 218d73a spreads such units in order, which in a global routing with half of M2 to M4 taken away cut the far strips' overflow from over 2,000 gcells each to 6 and 7 and brought setup after the tree to +6.6 ps. That placement has not been routed in detail.
 - Detailed routing is ended after five passes at the top, so the top is not routed clean, and the timing ECO stage (`flow/eco.tcl`) is held for the top until it is.
 - The top's clock insertion, 356.9 ps at the latest register against 350 ps (mean 329.5 ps), measured flat on the routed top. The trunk of ffb0521 brought the flow's estimate after the tree down from 435.9 ps.
-- The top's rtl check finds 237 registers whose next states differ from the RTL, although equivalence with the synthesized netlist and gate-level simulation pass. The cause has not been looked into.
+- The top's rtl check finds 237 registers whose next states differ from the RTL, although equivalence with the synthesized netlist and gate-level simulation pass. Synthesis merged finalize's weight-table address registers into the tables' read ports and mapped them as 64 registers on the tables' outputs, which the check cannot pair with the RTL's. Registering the looked-up weights in the RTL, or synthesis with `-nordff`, would keep the registers as written. Neither has been tried.
 - Hold at the fast corner misses by 1.8 ps in sign-off (the completion queue's scan inputs) and by 2.6 ps on `rst_n` in flat timing. The lanes' ingress inputs, which repair leaves alone, meet hold on the routed top.
 - 1,134 ingress ports run straight into the lanes' pins, which the lanes buffer inside, and the top has no buffer of its own on them (sign-off's port_buffers).
 - The top's database keeps the lane's placed abstract next to the routed one, which differ on the implant-layer obstructions (sign-off's macros check).
