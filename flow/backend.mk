@@ -10,6 +10,7 @@ backend_tcl = flow/corners.tcl flow/clock_plan.tcl flow/legalize.tcl
 # violations, which an ECO's detailed routing would take up again, so its ECO waits for a clean routing too.
 crg_lane_ECO := 0
 veena_crg_ECO := 0
+
 routed_views = $(foreach block,$($1_BLOCKS),build/$(block)/views.done)
 block_layouts = $(foreach block,$($1_BLOCKS),build/$(block)/final.gds)
 

@@ -22,7 +22,7 @@ set macro_pin_clearance 3.0
 set dense_grid 0
 
 # End detailed routing after five iterations
-# The far banks' verdict tables keep the router's violations falling by about ten an iteration after the tenth,
-# where each iteration takes 10 to 25 minutes. The routing is taken as it stands after five, and its violations
-# are judged by sign-off with the rest.
+# With the far banks' verdict tables spread out of order, the router's violations fell by only about ten an
+# iteration after the tenth, at 10 to 25 minutes an iteration. The routing is taken as it stands after five, and
+# its violations are judged by sign-off with the rest.
 set route_iterations 5
