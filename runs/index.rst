@@ -62,6 +62,7 @@ top sign-off, first routed      veena_crg  ffb0521  sign-off          -71.9     
 top thirteenth placement        veena_crg  218d73a  placement         -15.6     -37.7       35.3       n/a       n/a       7,127
 top thirteenth clock tree       veena_crg  218d73a  clock tree        +6.6      0           -12.7      n/a       n/a       not read
 top seventh global route        veena_crg  218d73a  global route      -15.1     -40.3       -2.0       0         n/a       not read
+top seventh detailed route      veena_crg  218d73a  route, killed     +3.4      0           -15.0      0         67        not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:

@@ -164,3 +164,30 @@ After its repair, setup SS / hold FF   -15.1 ps / -2.0 ps
 =====================================  ===========================
 
 The run was stopped when detailed routing began.
+
+Seventh detailed routing
+------------------------
+
+The same database of 218d73a went on through ``make finish`` in a build folder of its own, with eight threads. Detailed routing converged far faster than on the scrambled placement, and 10 of the 67 violations left after five passes lie in the far banks' strips:
+
+=========  ==========  =========
+Iteration  990df08     218d73a
+=========  ==========  =========
+0          48,503      42,436
+1          20,763      15,478
+2          19,344      14,628
+3          4,295       1,993
+4          1,948       492
+5          1,203       67
+=========  ==========  =========
+
+The route stage's own extraction then read::
+
+    route: 67 routing violations
+    slow: setup worst 3.4 ps, total 0.0 ps; hold worst 18.4 ps, total 0.0 ps
+    fast: setup worst 270.1 ps, total 0.0 ps; hold worst -15.0 ps, total -1117.7 ps
+    slow: 6772 registers, insertion min 274.6 mean 330.1 max 361.6, skew 87.0
+    fast: 6772 registers, insertion min 161.1 mean 198.8 max 230.4, skew 69.3
+    largest macro pin error 23.2 ps
+
+Setup now meets at the slow corner. Hold at the fast corner misses by 15.0 ps, the tree's skew (87.0 ps) is over the 80 ps limit, and lane 0's clock pin arrives 23.2 ps before its plan; none of these was looked into. The route stage wrote its database, parasitics and reports, and its process was then killed with signal 9 (``route.time``). A second detailed routing was running at the same time in the main build, and the two together most likely exhausted the memory. Make therefore stopped before the ECO and final stages, so this run has no GDS, no picture and no sign-off run.

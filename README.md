@@ -4,7 +4,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after placement](doc/images/veena_crg_placed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slots, lane 8,157 cells, top 43,639, block 76,263 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit bdf9207, runs/lane-power-grid.rst). The top is routed for the first time (placement of 990df08, clock tree of ffb0521, detailed routing ended after five passes), with its GDS, and its first sign-off run gives SIGNOFF FAIL (runs/top-signoff.rst). Its drop, clocks, power, equivalence and gate-level simulation pass. Setup misses by 71.9 ps and the router left 1,203 violations, both in the far banks' verdict tables, whose placement the later commit 218d73a corrects without a detailed routing yet. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slots, lane 8,157 cells, top 43,639, block 76,263 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit bdf9207, runs/lane-power-grid.rst). The top is routed for the first time (placement of 990df08, clock tree of ffb0521, detailed routing ended after five passes), with its GDS, and its first sign-off run gives SIGNOFF FAIL (runs/top-signoff.rst). Its drop, clocks, power, equivalence and gate-level simulation pass. Setup misses by 71.9 ps and the router left 1,203 violations, both in the far banks' verdict tables, whose placement the later commit 218d73a corrects. Its routing left 67 violations and met setup in the flow's extraction, but it has no GDS or sign-off run yet. What is open stands in `signoff/pending` with its figure or reason.
 
 The picture is the top's placement as drawn by `flow/gds.py` from the routed run's placed database; `doc/images/veena_crg_routed.png` is the routed GDS, drawn the same way.
 
@@ -45,7 +45,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off, the top's floorplan, placement, scan chains and their shift, its global routing, and a first routed top with its GDS, sign-off run and project scripts.
 
 Open:
-- The far banks' verdict tables. Global placement left their cells beside their strips and the row-by-row spread scrambled them, so their wires came out twice as long as in the west banks. On the routed top this gives the setup miss (-71.9 ps), the slew misses (238 pins), and 1,134 of the router's 1,203 violations with the DRC and LVS markers that follow from them. Commit 218d73a spreads such units in order, which in a global routing with half of M2 to M4 taken away cut the far strips' overflow from over 2,000 gcells each to 6 and 7 and brought setup after the tree to +6.6 ps. That placement has not been routed in detail.
+- The far banks' verdict tables. Global placement left their cells beside their strips and the row-by-row spread scrambled them, so their wires came out twice as long as in the west banks. On the routed top this gives the setup miss (-71.9 ps), the slew misses (238 pins), and 1,134 of the router's 1,203 violations with the DRC and LVS markers that follow from them. Commit 218d73a spreads such units in order, which in a global routing with half of M2 to M4 taken away cut the far strips' overflow from over 2,000 gcells each to 6 and 7 and brought setup after the tree to +6.6 ps. Its detailed routing left 67 violations after five passes and met setup at the slow corner (+3.4 ps, the flow's extraction), with hold at the fast corner 15.0 ps short and the tree's skew at 87.0 ps. The run was killed before its GDS and has no sign-off run (runs/top-routing.rst, seventh detailed routing).
 - Detailed routing is ended after five passes at the top, so the top is not routed clean, and the timing ECO stage (`flow/eco.tcl`) is held for the top until it is.
 - The top's clock insertion, 356.9 ps at the latest register against 350 ps (mean 329.5 ps), measured flat on the routed top. The trunk of ffb0521 brought the flow's estimate after the tree down from 435.9 ps.
 - The top's rtl check finds 237 registers whose next states differ from the RTL, although equivalence with the synthesized netlist and gate-level simulation pass. Synthesis merged finalize's weight-table address registers into the tables' read ports and mapped them as 64 registers on the tables' outputs, which the check cannot pair with the RTL's. Registering the looked-up weights in the RTL, or synthesis with `-nordff`, would keep the registers as written. Neither has been tried.
