@@ -101,15 +101,20 @@ if {$macro_pin_clearance > 0} {
             set via [$box getTechVia]
           }
           set layer [$via getBottomLayer]
+          lassign [$box getViaXY] x y
         } else {
           set layer [$box getTechLayer]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         if {[lsearch $kept_layers [$layer getName]] >= 0} {
           continue
         }
+
+        # Test the centre, which every via and pad of one stack shares, so that a stack goes whole or stays whole
         foreach band $bands {
           lassign $band x0 y0 x1 y1
-          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
             odb::dbSBox_destroy $box
             incr removed
             break
