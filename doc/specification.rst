@@ -667,7 +667,9 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 51059b0, whose top placement met the period at the slow corner (runs/top-placement.rst, sixth placement). A later RTL change needs a reason from a report, a review or a failing test, and is made as an ECO where the design has been signed off.
+The RTL was frozen at commit 51059b0, whose top placement met the period at the slow corner (runs/top-placement.rst, sixth placement). A later RTL change needs a reason from a report, a review or a failing test, and is made as an ECO where the design has been signed off.
+
+One change has been made since, for the rtl sign-off check (runs/top-signoff.rst). Finalize and the segment fold now register the weights that they look up in their tables, one cycle ahead of the multiplication, where they registered the table index before. Synthesis had moved those index registers past the tables, so the check could not pair them. With the moving switched off, the table and the multiplier fell into one cycle and missed the period by 24.6 ps at placement. The ring node's 24 event counters are now a packed array, because synthesis mapped the unpacked one as a memory and joined pairs of its words into wider ones, so two words' flip-flops carried other words' names. Latencies and every figure at the ports are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -680,9 +682,9 @@ The RTL is frozen at commit 51059b0, whose top placement met the period at the s
    * - cells of the lane at synthesis
      - 8,157
    * - cells of the top at synthesis
-     - 43,639, of which 4 are the lane instances
+     - 43,597, of which 4 are the lane instances
    * - cells of the block
-     - 76,263 (the top's 43,635 and four lanes)
+     - 76,221 (the top's 43,593 and four lanes)
    * - die bounding box
      - 313.20 x 156.60 um, 49,047 um\ :sup:`2`
    * - die (the L)
@@ -692,4 +694,4 @@ The RTL is frozen at commit 51059b0, whose top placement met the period at the s
    * - lane tile
      - 86.83 x 35.64 um
 
-The figures come from ``make place LEVEL=veena_crg`` at that commit, from ``build/veena_crg/reports/synth_units.txt`` and ``make check-floorplan``. The outline is not yet among the sign-off limits in signoff/veena_crg.limits.toml.
+The figures come from ``make place LEVEL=veena_crg`` after that change, from ``build/veena_crg/reports/synth_units.txt`` and ``make check-floorplan``. The outline is not yet among the sign-off limits in signoff/veena_crg.limits.toml.

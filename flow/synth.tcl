@@ -26,9 +26,10 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Run generic synthesis without flattening
-synth -top $design -noabc -run :fine
+# Registers stay out of the ROMs' read ports, so that every register of the RTL keeps its own flip-flops.
+synth -top $design -noabc -nordff -run :fine
 opt -purge
-synth -top $design -noabc -run fine:check
+synth -top $design -noabc -nordff -run fine:check
 
 # Name flops after the register bits they hold
 yosys rename -wire -suffix _reg {t:$_*DFF*}

@@ -34,7 +34,7 @@ module crg_regs #(
 
   logic [COUNTERS-1:0] events;
   logic [COUNTERS-1:0] clear;
-  logic [15:0]         count [COUNTERS];
+  logic [COUNTERS-1:0][15:0] count;
   logic [15:0]         counter_value;
   logic                counter_hit;
   logic                sweep_active;

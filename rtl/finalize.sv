@@ -57,14 +57,16 @@ module finalize #(
   logic        seeded_valid;
   logic [10:0] seeded_slot;
   logic [31:0] seeded_value;
-  logic [11:0] seeded_length;
+  logic [31:0] seeded_weight;
+  logic [5:0]  seeded_segments;
   logic [1:0]  seeded_flags;
 
   logic [1:0]       low_valid;
   logic [1:0][10:0] low_slot;
-  logic [1:0][5:0]  low_segments;
+  logic [5:0]       low_segments;
   logic [1:0][3:0]  low_status;
   logic [31:0]      low_product;
+  logic [31:0]      high_weight;
 
   logic [1:0]       high_valid;
   logic [1:0][10:0] high_slot;
@@ -101,7 +103,8 @@ module finalize #(
   always_ff @(posedge clk) begin
     seeded_slot <= select_slot;
     seeded_value <= select_partial ^ crg_pkg::CRC_SEED;
-    seeded_length <= select_length;
+    seeded_weight <= LOW_WEIGHT[32*select_length[5:0] +: 32];
+    seeded_segments <= select_length[11:6];
     seeded_flags <= select_flags;
   end
 
@@ -109,7 +112,7 @@ module finalize #(
   gf_multiply u_low (
     .clk(clk),
     .multiplicand(seeded_value),
-    .multiplier(LOW_WEIGHT[32*seeded_length[5:0] +: 32]),
+    .multiplier(seeded_weight),
     .product(low_product)
   );
 
@@ -124,7 +127,8 @@ module finalize #(
   // join the verdicts, which follow the record by one cycle
   always_ff @(posedge clk) begin
     low_slot <= {low_slot[0], seeded_slot};
-    low_segments <= {low_segments[0], seeded_length[11:6]};
+    low_segments <= seeded_segments;
+    high_weight <= HIGH_WEIGHT[32*low_segments +: 32];
     low_status <= {low_status[0], seeded_flags[1], select_verdict[1], seeded_flags[0], select_verdict[0]};
   end
 
@@ -132,7 +136,7 @@ module finalize #(
   gf_multiply u_high (
     .clk(clk),
     .multiplicand(low_product),
-    .multiplier(HIGH_WEIGHT[32*low_segments[1] +: 32]),
+    .multiplier(high_weight),
     .product(high_product)
   );
 

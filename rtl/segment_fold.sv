@@ -73,6 +73,7 @@ module segment_fold #(
   logic [11:0]  stage2_length;
   logic [10:0]  stage2_slot;
   logic [4:0]   stage2_segment;
+  logic [31:0]  stage2_weight;
   logic         stage2_last;
 
   logic         stage3_valid;
@@ -157,6 +158,7 @@ module segment_fold #(
     stage2_length <= {1'b0, stage1_segment, 6'd0} + 12'(held_count) + 12'(stage1_count);
     stage2_slot <= stage1_slot;
     stage2_segment <= stage1_segment;
+    stage2_weight <= POSITION[32*stage1_segment +: 32];
     stage2_last <= stage1_last;
   end
 
@@ -164,7 +166,7 @@ module segment_fold #(
   gf_multiply u_position (
     .clk(clk),
     .multiplicand(stage2_crc),
-    .multiplier(POSITION[32*stage2_segment +: 32]),
+    .multiplier(stage2_weight),
     .product(fold_crc)
   );
 
