@@ -705,11 +705,43 @@ proc balance_taps {taps {references {}}} {
         expr {[pin_arrival $sink $clock $corner] + $latest_mean - [dict get $means $tap $corner]}}]
       delay_clock_pins [list [$tap findITerm A]] $sink $clock $targets [$tap getName]
     }
-    puts [format "cts: %d taps of %s balanced to %.1f ps" [llength $buffers] $clock [dict get $means $latest slow]]
+    puts [format "cts: %d taps of %s balanced to %.1f ps, the arrival below %s" [llength $buffers] $clock \
+      [dict get $means $latest slow] [$latest getName]]
   }
   return $references
 }
 set references [balance_taps $taps]
+
+# Take the delayed taps off each repeater onto a buffer beside it
+# The latest taps carry no delay cells and every other tap is balanced to them, so each repeater keeps only those.
+# The new buffer shares the repeater's input, so the delayed taps lose nothing, and the macros hang on its net.
+# With every tap on it the far repeater drove 12 loads and 42 fF and took 75 ps at the slow corner.
+dict for {clock nodes} $trunk_nodes {
+  set kept [lrange $nodes 0 0]
+  foreach node [lrange $nodes 1 end] {
+    lassign $node point net
+    set driver [[$net getFirstOutput] getInst]
+    set delayed {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match *_delay_buffer* [[$iterm getInst] getName]]} {
+        lappend delayed $iterm
+      }
+    }
+    if {![string match ${clock}_trunk* [$driver getName]] || ![llength $delayed]} {
+      lappend kept $node
+      continue
+    }
+    set local [new_clock_buffer BUFx16f_ASAP7_75t_$clock_vt [$net getName]_local [$driver getLocation]]
+    [$local findITerm A] connect [[$driver findITerm A] getNet]
+    set local_net [[$local findITerm Y] getNet]
+    foreach iterm $delayed {
+      $iterm connect $local_net
+    }
+    lappend kept [list $point $local_net]
+    puts "cts: [llength $delayed] delayed taps of [$net getName] moved to [$local getName]"
+  }
+  dict set trunk_nodes $clock $kept
+}
 
 # Take delay cells out of the chain in front of a head, or make them smaller, while some pins are late
 # The cells are the ones named after the chain, from the head back. Each step takes the change that the measured
