@@ -17,8 +17,8 @@ timer = $(if $(ODB),openroad -no_init -no_splash,sta -no_init -no_splash) -threa
 timer_env = env DESIGN=$(FLAT_DESIGN) THREADS=$(THREADS) OUT_DIR=$(FLAT_DIR) ODB=$(ODB) BLOCKS='$($(FLAT_DESIGN)_BLOCKS)' \
   TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_SPEF=$(LANE_SPEF)
 
-.PHONY: flat-timing clock-report cell-budgets reports
-reports: flat-timing clock-report cell-budgets
+.PHONY: flat-timing clock-report cell-budgets port-buffers reports
+reports: flat-timing clock-report cell-budgets port-buffers
 
 # Time the block flat in every mode, one corner and mode a session, and fail after all of them on any miss
 flat-timing:
@@ -62,3 +62,13 @@ cell-budgets:
 .PHONY: power-sources
 power-sources: build/$(LEVEL)/pdn.odb
 	DATABASE=build/$(LEVEL)/pdn.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+# Check the input buffers of each level
+# Sign-off's electrical check takes a lane's pin as logic, so the top's ports into the lanes count as unbuffered
+# there. This check passes them where they run into blocks only, and the lane's own run holds the lane's buffers.
+port-buffers:
+	@failed=0; \
+	for db in $(LANE_DB) $(TOP_DB); do \
+	  env ODB=$$db openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_buffers.tcl || failed=1; \
+	done; \
+	exit $$failed
