@@ -112,9 +112,9 @@ The Makefile builds these views from the routed database.
    * - GDS
      - the layout of the block, lanes included
    * - LEF abstract
-     - outline, pins and their layers, routing blockages on M1 to M9
+     - outline, pins and their layers, routing blockages on M1 to M7 over the L with the notch left free, and the real supply shapes on M8 and M9
    * - Liberty timing model
-     - one for each corner (slow and fast), with the block's clock insertion and port timing
+     - one for each corner (SS, TT and FF), each written in a session with that corner alone, with the port timing and the registers' mean clock arrival in its header
    * - netlist
      - the routed gate-level netlist with scan chains
    * - SPEF

@@ -6,10 +6,10 @@ export ROUTE_THREADS
 backend_tcl = flow/corners.tcl flow/clock_plan.tcl flow/legalize.tcl
 
 # Repair timing on the routed database
-# The lane is signed off on its routed database as it stands. The top's routing still holds the router's
-# violations, which an ECO's detailed routing would take up again, so its ECO waits for a clean routing too.
+# The lane is signed off on its routed database as it stands. The top repairs the hold misses that the
+# extracted wires bring, mostly on the reduced stream's inputs at the fast corner.
 crg_lane_ECO := 0
-veena_crg_ECO := 0
+veena_crg_ECO := 1
 
 routed_views = $(foreach block,$($1_BLOCKS),build/$(block)/views.done)
 block_layouts = $(foreach block,$($1_BLOCKS),build/$(block)/final.gds)
@@ -60,7 +60,8 @@ build/%/final.gds: build/%/final.stamp
 	$(call run,$(call openroad,finish),finish)
 
 # Abstract and timing models of the routed block, one corner a session
-build/%/views.stamp: build/%/final.gds flow/views.tcl flow/load.tcl constraints/%.view.sdc $$(call macro_views,$$*) FORCE
+build/%/views.stamp: build/%/final.gds flow/views.tcl flow/load.tcl constraints/%.view.sdc $$(call macro_views,$$*) \
+    $$(call routed_views,$$*) FORCE
 	$(call stamp,$(THREADS))
 
 build/%/views.done: build/%/views.stamp

@@ -18,7 +18,11 @@ foreach macro $::env(MACROS) {
   read_liberty $::env(VIEWS_DIR)/${macro}_$corner.lib
 }
 foreach block $::env(BLOCKS) {
-  read_liberty build/$block/${block}_$corner.lib
+  if {[info exists routed_blocks]} {
+    read_liberty build/$block/views/${block}_$corner.lib
+  } else {
+    read_liberty build/$block/${block}_$corner.lib
+  }
 }
 
 # Keep weak cells and cells without a scan twin out of repair
