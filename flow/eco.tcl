@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 source flow/corners.tcl
 source flow/clock_plan.tcl
+source flow/legalize.tcl
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
@@ -42,6 +43,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5}
 }
 
 # Legalize the new and resized cells around the others held in place
+# The regions are lifted as in the other stages. Kept as fences, they left 13 of 98 hold buffers without a site.
 set held {}
 set changed {}
 foreach inst [$block getInsts] {
@@ -55,7 +57,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-detailed_placement
+legalize
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

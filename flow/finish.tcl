@@ -7,6 +7,21 @@ set reports $out_dir/reports
 
 read_db $out_dir/eco.odb
 set ::clock_tree_built 1
+
+# Drop the block libraries that no instance uses
+# The clock-tree stage swapped each hardened block for its routed abstract, so the placed one is left over, and
+# the final database holds one view of each block.
+set used {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set used [[[$inst getMaster] getLib] getName] 1
+}
+foreach lib [[ord::get_db] getLibs] {
+  set blocks [lmap master [$lib getMasters] {expr {[$master isBlock] ? $master : [continue]}}]
+  if {[llength $blocks] && ![dict exists $used [$lib getName]]} {
+    puts "finish: [$lib getName] dropped, no instance uses it"
+    odb::dbLib_destroy $lib
+  }
+}
 read_sdc constraints/$design.flow.sdc
 
 # Connect every supply pin

@@ -170,3 +170,60 @@ Hold buffers                                 1,561                     967
 ===========================================  ========================  ========================
 
 The entry buffer's stage fell from 47 to 36 ps and the repeaters' outputs came 32 and 26 ps earlier. The latest tap, bank 4's gated one, now reaches its registers at 335.4 ps mean. What remains above the plan is the trunk itself, about 12 ps of drift from the macros hung after the second balancing, and the spread inside single taps (the fold's tap runs from 300.6 to 353.9 ps, one leaf of 30 sinks across 83 um). The setup miss after repair is bank 4's 256x64 read into ``g_bank[4].u_bank.done_flags[1]_reg``, which was not looked into further. ICGx5 gates (setup -11.6 ps, but the worst gate slew on the scan enable pins rose from 322 to 380 ps) and hanging the macros on the port net (a far macro then hung on a 305 um wire) were tried and not kept. The flat insertion, with the lanes' own registers about 130 ps below their pins, was not measured on this tree.
+
+Delayed taps beside the repeaters
+---------------------------------
+
+Every tap is balanced to the latest one, and on the placement of the synthesis without register merging (commit cf7aa2d's flow, four threads) that was bank 4's gate tap, ``clk_gate_tap11_buffer``. Read stage by stage on its ``cts.odb`` with the placement's wire estimate, the path to one of its registers is::
+
+    clk_entry_buffer/Y         fanout  5   130.6 ps
+    clk_trunk1_buffer/Y        fanout  5   200.8 ps
+    clk_trunk2_buffer/Y        fanout 12   275.6 ps   42.4 fF
+    clk_gate_tap11_buffer/Y    fanout 17   332.0 ps
+    ...u_gate.u_cell/GCLK                  369.8 ps
+    ...row_seen[0]_reg/CLK                 397.3 ps
+
+The far repeater drove the two latest gate taps together with six taps that were balanced later through delay cells and the four far macros' branches. Those loads now hang on a buffer that stands beside each repeater and shares its input, so they lose no time, and the repeater keeps only the latest taps (commit e83fde7). A first version drove the new buffer from the repeater's output. Its taps came out 15 to 35 ps late, more than their delay cells could give back, and it was not kept.
+
+Figures of the stage's own reports, slow corner, after repair unless stated. The first three runs are on the placement of the synthesis without register merging, before the RTL change of cf7aa2d, and the last is the kept script on the placement of cf7aa2d itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - before
+     - buffer on the output
+     - buffer beside (kept)
+     - kept, cf7aa2d placement
+   * - reference tap after balancing
+     - 327.5
+     - 317.4
+     - 318.4
+     - not read
+   * - insertion min / mean / max
+     - not read / 336.2 / 353.1
+     - 316.2 / 331.1 / 364.7 (before repair)
+     - 318.0 / 328.8 / 343.2
+     - 316.1 / 327.8 / 343.5
+   * - skew
+     - 28.1
+     - 48.5 (before repair)
+     - 25.2
+     - 27.3
+   * - setup worst
+     - +7.1
+     - not read
+     - +9.5
+     - -1.1
+   * - fast hold worst
+     - +1.8
+     - not read
+     - -3.5
+     - +0.1
+   * - largest macro or lane pin error
+     - 9.6
+     - not read
+     - 11.0
+     - 8.8
+
+The tree is now 6.5 ps under the limit after repair. The 218d73a routing added about 14 ps to the latest register through the extracted wires, so the routed figure is the one to judge by.

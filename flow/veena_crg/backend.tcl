@@ -21,8 +21,8 @@ set macro_pin_clearance 3.0
 # The top's M9 straps are anchored at the lanes' pins, and the denser grid has not been tried at this level.
 set dense_grid 0
 
-# End detailed routing after five iterations
-# With the far banks' verdict tables spread out of order, the router's violations fell by only about ten an
-# iteration after the tenth, at 10 to 25 minutes an iteration. The routing is taken as it stands after five, and
-# its violations are judged by sign-off with the rest.
-set route_iterations 5
+# End detailed routing after 20 iterations at most
+# With the far banks' verdict tables spread in global-placement order the router came down to 67 violations in
+# five iterations, the last ones taking a few minutes each. The cap keeps a run from going on for hours if a
+# change brings the far strips' congestion back.
+set route_iterations 20
