@@ -63,6 +63,15 @@ top thirteenth placement        veena_crg  218d73a  placement         -15.6     
 top thirteenth clock tree       veena_crg  218d73a  clock tree        +6.6      0           -12.7      n/a       n/a       not read
 top seventh global route        veena_crg  218d73a  global route      -15.1     -40.3       -2.0       0         n/a       not read
 top seventh detailed route      veena_crg  218d73a  route, killed     +3.4      0           -15.0      0         67        not read
+top fourteenth placement        veena_crg  none     placement         -24.6     -221.5      15.6       n/a       n/a       not read
+top fourteenth clock tree       veena_crg  none     clock tree        +7.1      0           +1.8       n/a       n/a       not read
+top eighth global route         veena_crg  none     global route      +2.4      0           +1.9       0         n/a       not read
+top eighth detailed route       veena_crg  none     route, stopped    n/a       n/a         n/a        0         15,467    not read
+top fifteenth placement         veena_crg  cf7aa2d  placement         -8.9      -8.9        31.7       n/a       n/a       not read
+top fifteenth clock tree        veena_crg  e83fde7  clock tree        -1.1      -1.1        +0.1       n/a       n/a       not read
+top ninth global route          veena_crg  642b5c1  global route      +1.1      0           -0.5       0         n/a       not read
+top ninth detailed route        veena_crg  642b5c1  route, GDS        -9.2      -17.8       -0.6       0         0 router  7,337
+top sign-off, second routed     veena_crg  642b5c1  sign-off          -12.0     -28.5       -0.6       0         66        7,337
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -75,8 +84,8 @@ Records:
 - runs/lane-power-grid.rst: the grid variants judged by their drop, the rail-following M8 straps, and the stacks along the macro pins and at the rail ends that brought the lane's drop under 0.5%.
 - runs/lane-third-pass.rst: the lane routed on the new grid.
 - runs/top-clock-tree.rst: the top's first clock tree, its arrivals and why hold repair could not close it; the second pass with the port buffer at the pin, gate taps and macros hung in one batch, and the lanes moved onto the track grid.
-- runs/top-clock-tree.rst also holds the lighter trunk of ffb0521 that brought the tree to about 333 ps.
-- runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, the detailed routings, the first routed top, and the far banks' spread.
-- runs/top-signoff.rst: the first sign-off run of the routed top and the project's own scripts on it.
+- runs/top-clock-tree.rst also holds the lighter trunk of ffb0521 that brought the tree to about 333 ps, and the delayed taps moved beside the repeaters (e83fde7).
+- runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, the detailed routings, the first routed top, the far banks' spread, the first clean routing and the ECO that stopped on it.
+- runs/top-signoff.rst: the first and second sign-off runs of the routed top and the project's own scripts on them.
 
 runs/signoff.csv holds the main figures of the lane's last whole sign-off run, written by ``signoff run signoff/crg_lane.toml --record`` (commit 405311d), which its record check compares with later runs.

@@ -191,3 +191,39 @@ The route stage's own extraction then read::
     largest macro pin error 23.2 ps
 
 Setup now meets at the slow corner. Hold at the fast corner misses by 15.0 ps, the tree's skew (87.0 ps) is over the 80 ps limit, and lane 0's clock pin arrives 23.2 ps before its plan; none of these was looked into. The route stage wrote its database, parasitics and reports, and its process was then killed with signal 9 (``route.time``). A second detailed routing was running at the same time in the main build, and the two together most likely exhausted the memory. Make therefore stopped before the ECO and final stages, so this run has no GDS, no picture and no sign-off run.
+
+Eighth and ninth detailed routings
+----------------------------------
+
+The top was built again on the lane of bdf9207's grid, from a new synthesis. The eighth routing came from a synthesis that kept registers out of the ROMs (``-nordff``) on the RTL of 51059b0. Its placement missed by 24.6 ps on finalize's weight tables, its tree came out at +7.1 ps, and global routing after repair read +2.4 ps with fast hold +1.9 ps. It was stopped in its fourth detailed pass (15,467 violations after the third), because the RTL change of cf7aa2d replaced it.
+
+The ninth routing is the database of commit 642b5c1: the RTL of cf7aa2d, the clock tree of e83fde7, and detailed routing allowed 20 iterations (four threads for the stages, eight for the router). Global routing found no overflow (487,671 um) and, after repair, read setup +1.1 ps at SS and hold -0.5 ps at FF. Detailed routing ended clean in ten iterations and 86 minutes, with a peak of 24.0 GB:
+
+=========  ==========  ==========
+Iteration  218d73a     642b5c1
+=========  ==========  ==========
+0          42,436      41,331
+1          15,478      14,200
+2          14,628      13,098
+3          1,993       1,535
+4          492         264
+5          67          54
+6                      7
+7, 8                   6
+9                      0
+=========  ==========  ==========
+
+The route stage's own extraction::
+
+    route: 0 routing violations
+    slow: setup worst -9.2 ps, total -17.8 ps; hold worst 12.3 ps, total 0.0 ps
+    fast: setup worst 252.3 ps, total 0.0 ps; hold worst -0.6 ps, total -1.4 ps
+    slow: 6772 registers, insertion min 307.6 mean 320.7 max 337.8, skew 30.2
+    fast: 6772 registers, insertion min 182.7 mean 192.8 max 209.8, skew 27.0
+    largest macro pin error 18.2 ps
+
+The timing ECO was then run on this database twice. The first run inserted 98 hold buffers, of which 13 found no site, because the ECO legalized with the regions still in place as fences (``DPL-0036``). The ECO now lifts the regions as the other stages do, and its second run placed all 102 changed cells. Its detailed routing then stopped three minutes in::
+
+    [ERROR DRT-1231] Pin g_bank\[3\].u_bank.u_verdicts.g_row\[14\].row_reset_n_reg/SE does not have access point
+
+The net on that pin, ``scan_en_branch0_175``, was not among the 202 nets that the ECO had unrouted. A retry with that net's wires removed and the incremental global routing run again reached 26,731 violations in its first pass, about 11 minutes in, and was stopped. The cause of the growth was not found. The top's ECO is switched off again (``veena_crg_ECO`` in flow/backend.mk), and the routed database went on to the final stage unchanged, with its GDS and views.

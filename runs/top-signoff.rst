@@ -49,3 +49,36 @@ four-state          pass     no control output unknown after reset (RTL)
 ==================  =======  ======
 
 The flat hold misses at FF are ``rst_n`` into ``reset_pin_n_reg`` (-2.6 ps in func, -2.2 ps in shift), a path that sign-off times with the reset's own budget, and the completion queue's scan input seen above. The register ring's clock has 122 registers with 124.5 ps insertion at SS.
+
+Second routed top
+-----------------
+
+``signoff run signoff/veena_crg.toml -j 6 --record`` was run on the database of commit 642b5c1 (runs/top-routing.rst, ninth detailed routing), with the lane of bdf9207's grid. It gives SIGNOFF FAIL with 22 checks passed: rtl, equiv, gatesim, ir, clocks, power, grid, placement, crossings, structure, corners, parasitics, sdc, constrained, exceptions, mutants, coverage, bench, design, size, lock and goals. Routing, lvs, macros and record failed only because their pending rows had nothing left under them, so those rows are removed. What fails:
+
+=============  ==============================================================================================
+Check          Finding
+=============  ==============================================================================================
+slack          setup at SS in func -12.0 ps, 5 of 15,561 endpoints, -28.5 ps in all; hold at FF -0.6 ps in func and shift, 1 endpoint
+electrical     8 pins over the 320 ps slew limit at SS, the worst 364.8 ps; port_buffers as before (1,134 ingress ports into the lanes)
+drc            66 markers of M4.W.3 inside lane 2 at its context macro's pins, and no other judged class on the 103 windows that the deck ran
+levels         the lane's run that the top reads predates the RTL change of cf7aa2d, although that change touches only the top's files
+=============  ==============================================================================================
+
+The worst paths::
+
+    fail setup/func/SS: -0.012013 ns (at least 0), rs_bytes[0] to u_reduced_input.beat_enable[24]_reg/D; 5 of 15561 endpoints miss, by 0.02854 ns in all
+    fail hold/func/FF: -0.000612 ns (at least 0), g_bank[0].u_bank.merge_crc[3]_reg/QN to g_bank[0].u_bank.u_crc_ram.u_macro/wd_in[3]; 1 of 15561 endpoints miss, by 0.000612 ns in all
+
+The setup path starts at ``rs_bytes[0]``, whose port net reaches its input buffer with a 235 ps slew and 116.6 ps of delay, and decodes the byte count into the beat's enables before the register. The sign-off run records the top's figures in runs/signoff.csv for the first time.
+
+The port_buffers finding is a limit of the check. It takes the lane's pin as logic, while each lane buffers every input at its own pin and its own run passes port_buffers, so the row's reason starts with 'tool:'. ``make port-buffers`` stands in: on the routed lane 288 inputs drive one buffer each, and on the routed top 323 inputs drive one buffer each and 1,134 run into the lanes' pins only. It fails on the top's placed database, where ``clk`` and ``ring_clk`` still drive their flops directly.
+
+The project's scripts on the same database:
+
+- Cell budgets (``make cell-budgets``): hold buffers 2.54% of the block's cell area (lane 4.24%, top 1.24%), SLVT 0%, pass.
+- Scan shift (``scripts/scan_shift.sh``) through the lane's two chains and the top's 16, on the routed netlists: pass. Four-state simulation (``scripts/four_state.sh``): pass.
+- Flat timing (``make flat-timing``, both levels' routed netlists and sign-off parasitics): func setup -10.8 ps at SS (TNS -23.5 ps) on the same ``rs_bytes[0]`` paths, and hold -0.6 ps at FF in func and shift on the same macro input. Shift setup and every other figure pass.
+- Clock report (``make clock-report``, flat over 9,968 registers): at SS insertion 337.8 ps (mean 319.2 ps) and skew 37.1 ps, at FF 209.8 ps and 30.3 ps, and the 18 macro clock pins within 17.1 ps of plan at SS and 6.4 ps at FF. It passes, for the first time on a routed top.
+- Port buffers (``make port-buffers``): pass, as above.
+
+The lane's whole run was repeated afterwards on the same lane (SIGNOFF PASS, 28 checks), and ``signoff run --only levels`` then passes at the top. The whole top run was not repeated after the pending rows were updated.

@@ -2,11 +2,11 @@
 
 Veena-CRG regenerates the invariant CRC in one reduction slice of a collective switch. It verifies the CRC-32 (variant header fields masked to ones) of every packet on four 256-bit ingress lanes, sends mod-3 residues of the ingress data to the reduction unit, checks the residues of the reduced data that comes back, folds the reduced 64-byte segments of each output packet into a partial CRC in any order, and sends a completion record with the rebuilt CRC to the egress packetizer. It is built in ASAP7 at a 1.0 GHz core clock, as two levels: the ingress lane `crg_lane`, hardened once and placed four times, and the top `veena_crg` with 1,280 output slots in five banks of SRAM macros.
 
-![veena_crg after placement](doc/images/veena_crg_placed.png)
+![veena_crg after routing](doc/images/veena_crg_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 51059b0 (1,280 slots, lane 8,157 cells, top 43,639, block 76,263 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit bdf9207, runs/lane-power-grid.rst). The top is routed for the first time (placement of 990df08, clock tree of ffb0521, detailed routing ended after five passes), with its GDS, and its first sign-off run gives SIGNOFF FAIL (runs/top-signoff.rst). Its drop, clocks, power, equivalence and gate-level simulation pass. Setup misses by 71.9 ps and the router left 1,203 violations, both in the far banks' verdict tables, whose placement the later commit 218d73a corrects. Its routing left 67 violations and met setup in the flow's extraction, but it has no GDS or sign-off run yet. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit bdf9207's lane, run again at 642b5c1). The top is routed clean, with its GDS and views (commit 642b5c1). Its sign-off run gives SIGNOFF FAIL with 22 checks passed, among them rtl, routing, lvs, macros, ir, clocks and gatesim (runs/top-signoff.rst, second routed top). What it still misses is setup by 12.0 ps on five endpoints behind `rs_bytes[0]`, hold by 0.6 ps on one macro input, 8 pins over the slew limit, and 66 DRC markers of one class inside lane 2. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
 
-The picture is the top's placement as drawn by `flow/gds.py` from the routed run's placed database; `doc/images/veena_crg_routed.png` is the routed GDS, drawn the same way.
+The picture is the routed top of commit 642b5c1, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
 
 ## Targets and results
 
@@ -20,41 +20,39 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102 | top: `make ci`; lane: whole sign-off run | 4af21a0; bdf9207 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
 | CI wall time | aim 20 minutes | 200 s, passing | `.ci/run` from a clean clone with an empty HOME | bf07681 |
-| Block size | about 50,000 cells | 76,263 at synthesis (top 43,639 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | 51059b0 |
+| Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
 | Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +22.1 ps | `signoff run signoff/crg_lane.toml` (whole run, SIGNOFF PASS) | bdf9207 (lane built at b01f03f with the grid change) |
 | Lane hold at FF | slack at least 0 | +10.3 ps | same | same |
 | Lane clock insertion / skew | 350 ps / 80 ps | 171.4 ps mean / 21.0 ps at SS | flow report of the routed lane | 75832ba, rebuilt the same at d10212c |
 | Lane context macro clock pins | within 25 ps of plan | 15.8 ps at SS, 3.6 ps at FF | same | same |
 | Lane static IR drop | 0.5% | 0.413% VDD, 0.394% VSS | lane's whole sign-off run | bdf9207 (lane built at b01f03f with the grid change) |
 | Lane DRC | no class beyond a stock block's | passes, 18,137 markers in 20 stock classes only | same | same |
-| Top setup at placement, SS | no worse than -50 ps | -15.6 ps (ideal clocks, estimate) | `make place LEVEL=veena_crg`, place_timing.txt | 218d73a |
+| Top setup at placement, SS | no worse than -50 ps | -8.9 ps (ideal clocks, estimate) | `make place LEVEL=veena_crg`, place_timing.txt | cf7aa2d |
 | Top floorplan and scan targets | scripts/check_floorplan.tcl | 27 of 27 pass, chains at most 665 flops | `make check-floorplan LEVEL=veena_crg` | 4af21a0 |
-| Top scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains on the routed netlist, pass; four-state pass | `scripts/scan_shift.sh`, `scripts/four_state.sh` | ffb0521 (routed top) |
-| Top clock insertion / skew at SS | 350 ps / 80 ps | 356.9 ps max, 329.5 ps mean / 57.8 ps, measured flat on the routed top over 9,968 registers (FF: 221.9 / 37.7 ps) | `make clock-report` | ffb0521 (routed top) |
-| Top macro and lane clock pins | within 25 ps of plan | 14.0 ps at SS, 10.7 ps at FF, 18 pins | same | same |
-| Top global routing | no overflow | 0 overflow, 489,338 um; setup -15.1 ps at SS and hold -2.0 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` | 218d73a |
-| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | -71.9 ps, 132 endpoints (far banks' verdict posts) | `signoff run signoff/veena_crg.toml` (whole run, SIGNOFF FAIL) | ffb0521 (routed top) |
-| Top hold at FF | slack at least 0 | -1.8 ps, 3 endpoints (completion queue scan inputs); flat timing -2.6 ps on `rst_n` | same, and `make flat-timing` | same |
-| Top detailed routing and DRC | no violation; no class beyond a stock block's | 1,203 router violations after five passes; 153 DRC markers in 9 classes on 103 of 512 windows | same | same |
-| Top static IR drop | 2.5% | 1.16% VDD, 1.04% VSS | same | same |
-| Top LVS | clean | 63 shorts, from the router's violations | same | same |
-| Hold buffers and SLVT share (block) | under 10% / at most 25% | 2.57% (lane 4.23%, top 1.30%) / 0% | `make cell-budgets` on both routed levels | same |
+| Top scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains on the routed netlist, pass; four-state pass | `scripts/scan_shift.sh`, `scripts/four_state.sh` | 642b5c1 (routed top) |
+| Top clock insertion / skew at SS | 350 ps / 80 ps | 337.8 ps max, 319.2 ps mean / 37.1 ps, measured flat on the routed top over 9,968 registers (FF: 209.8 / 30.3 ps), pass | `make clock-report` | 642b5c1 (routed top) |
+| Top macro and lane clock pins | within 25 ps of plan | 17.1 ps at SS, 6.4 ps at FF, 18 pins, pass | same | same |
+| Top global routing | no overflow | 0 overflow, 487,671 um; setup +1.1 ps at SS and hold -0.5 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` | 642b5c1 |
+| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | -12.0 ps, 5 endpoints (`rs_bytes[0]` into the beat enables); flat timing -10.8 ps | `signoff run signoff/veena_crg.toml` (whole run, SIGNOFF FAIL), `make flat-timing` | 642b5c1 (routed top) |
+| Top hold at FF | slack at least 0 | -0.6 ps, 1 endpoint (bank 0's 256x34 data input), the same in flat timing | same | same |
+| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations; 66 DRC markers of M4.W.3 inside lane 2, on 103 of 512 windows | same | same |
+| Top static IR drop | 2.5% | 1.57% VDD, 0.89% VSS | same | same |
+| Top LVS | clean | pass (0 shorts, 0 opens) | same | same |
+| Hold buffers and SLVT share (block) | under 10% / at most 25% | 2.54% (lane 4.24%, top 1.24%) / 0% | `make cell-budgets` on both routed levels | same |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off, the top's floorplan, placement, scan chains and their shift, its global routing, and a first routed top with its GDS, sign-off run and project scripts.
+Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off, the top's floorplan, placement, scan chains and their shift, its clock tree within the insertion, skew and macro pin limits, its clean routing with GDS and views, and its rtl, equivalence, LVS, drop and clock checks.
 
 Open:
-- The far banks' verdict tables. Global placement left their cells beside their strips and the row-by-row spread scrambled them, so their wires came out twice as long as in the west banks. On the routed top this gives the setup miss (-71.9 ps), the slew misses (238 pins), and 1,134 of the router's 1,203 violations with the DRC and LVS markers that follow from them. Commit 218d73a spreads such units in order, which in a global routing with half of M2 to M4 taken away cut the far strips' overflow from over 2,000 gcells each to 6 and 7 and brought setup after the tree to +6.6 ps. Its detailed routing left 67 violations after five passes and met setup at the slow corner (+3.4 ps, the flow's extraction), with hold at the fast corner 15.0 ps short and the tree's skew at 87.0 ps. The run was killed before its GDS and has no sign-off run (runs/top-routing.rst, seventh detailed routing).
-- Detailed routing is ended after five passes at the top, so the top is not routed clean, and the timing ECO stage (`flow/eco.tcl`) is held for the top until it is.
-- The top's clock insertion, 356.9 ps at the latest register against 350 ps (mean 329.5 ps), measured flat on the routed top. The trunk of ffb0521 brought the flow's estimate after the tree down from 435.9 ps.
-- The top's rtl check finds 237 registers whose next states differ from the RTL, although equivalence with the synthesized netlist and gate-level simulation pass. Synthesis merged finalize's weight-table address registers into the tables' read ports and mapped them as 64 registers on the tables' outputs, which the check cannot pair with the RTL's. Registering the looked-up weights in the RTL, or synthesis with `-nordff`, would keep the registers as written. Neither has been tried.
-- Hold at the fast corner misses by 1.8 ps in sign-off (the completion queue's scan inputs) and by 2.6 ps on `rst_n` in flat timing. The lanes' ingress inputs, which repair leaves alone, meet hold on the routed top.
-- 1,134 ingress ports run straight into the lanes' pins, which the lanes buffer inside, and the top has no buffer of its own on them (sign-off's port_buffers).
-- The top's database keeps the lane's placed abstract next to the routed one, which differ on the implant-layer obstructions (sign-off's macros check).
-- The top has not been built on the lane's new grid (commit bdf9207), so the lane's drop seen from the top is not measured, and the top's levels check reads the older lane's run, which is OPEN on its drop.
+- Setup at the slow corner misses by 12.0 ps (flat timing 10.8 ps) on five paths from `rs_bytes[0]`, whose port net reaches its input buffer with a 235 ps slew, through the reduced input's byte-enable decode into `beat_enable`.
+- Hold at the fast corner misses by 0.6 ps on one input of bank 0's 256x34 macro, and 8 pins are over the 320 ps slew limit (worst 364.8 ps).
+- The top's timing ECO (`flow/eco.tcl`) is off. Its legalization now lifts the regions, but its detailed routing stopped on a pin without an access point (`DRT-1231`) on a net that it had not changed, and a retry rerouted far more than its own nets (runs/top-routing.rst, ninth detailed routing).
+- 66 DRC markers of M4.W.3 lie inside lane 2 at its context macro's pins, which the lane's own run takes as a black box.
+- Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels.
 - Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was read in the RTL and judged not observable with traffic that the interface allows: entry 6 is never written and read at one edge because the credit check keeps the queue below 16 with a write, the `match_recent` branch is only enabled in a cycle whose chunk stage is empty, `pending` needs a new ring request within three ring cycles of the last answer, and the register is cleared at the second reset edge of the eight that the interface requires. No mutated copy of these was simulated.
 - The SRAM pin band in the top's grid was added against a routing fault whose cause turned out to be elsewhere, and no routing without it has been run.
+- The top's sign-off run was not repeated after its pending rows were brought up to date; the lane's run was, and the top's levels check then passes on its own.
 
 ## Using the repository
 
@@ -73,9 +71,10 @@ Other targets:
 | `make place LEVEL=crg_lane` | the lane from synthesis to detailed placement |
 | `make place-top` | the lane's abstract and timing views, then the top through placement |
 | `make lane-backend` | the lane's clock tree, routing, GDS and routed views |
+| `make -f Makefile -f flow/backend.mk block-views LEVEL=veena_crg` | the top's abstract (blocked over the L, the notch free) and its SS, TT and FF timing models, after its GDS |
 | `make eco LEVEL=...` | the timing ECO on a level's routed database (passed on unchanged where the level takes none) |
 | `make four-state`, `make scan-shift` | the Icarus reset simulation and the scan shift through every chain |
-| `make reports` | flat timing, the clock report and the cell budgets |
+| `make reports` | flat timing, the clock report, the cell budgets and the port buffer check |
 | `make signoff` | every level to GDS, `signoff run` on the lane and the top, then the project's own scripts; it takes hours and runs outside CI |
 | `python3 model/crg_model.py --self-test` | the reference model's self-test |
 
