@@ -213,6 +213,11 @@ proc distance {from to} {
   return [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Return the largest magnitude among the corners' errors
+proc largest_error {errors} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
+}
+
 # Return a new clock buffer of a master at a point in database units, driving a new net of the same name
 proc new_clock_buffer {master name point} {
   set block [ord::get_db_block]
@@ -601,7 +606,7 @@ proc delay_clock_pins {heads sink clock targets name} {
   set location [list [expr {double($head_x) / $dbu}] [expr {double($head_y) / $dbu}]]
   for {set stage 0} {$stage < 12} {incr stage} {
     set errors [dict map {corner target} $targets {expr {[pin_arrival $sink $clock $corner] - $target}}]
-    set error [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
+    set error [largest_error $errors]
     if {[dict get $errors slow] > -5.0} {
       break
     }
@@ -752,7 +757,7 @@ proc trim_delay_cells {head pins clock targets name} {
   set trims [dict merge [dict create "" {slow 0.0 fast 0.0}] $::delay_table]
   set means [mean_arrival $pins $clock]
   set errors [dict map {corner target} $targets {expr {[dict get $means $corner] - $target}}]
-  set error [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
+  set error [largest_error $errors]
   while {[dict get $errors slow] > 5.0} {
     set best ""
     set best_error $error
@@ -787,7 +792,7 @@ proc trim_delay_cells {head pins clock targets name} {
     set means [mean_arrival $pins $clock]
     set errors [dict map {corner target} $targets {expr {[dict get $means $corner] - $target}}]
     set before $error
-    set error [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
+    set error [largest_error $errors]
     if {$error >= $before} {
       break
     }
@@ -954,12 +959,12 @@ dict for {inst entry} $drivers {
 # Return the delay cells whose delays bring an error nearest zero at both corners
 proc choose_delay_cells {errors} {
   set chain {}
-  set score [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
+  set score [largest_error $errors]
   while {[llength $chain] < 8} {
     set best ""
     dict for {cell delays} $::delay_table {
       set after [dict map {corner error} $errors {expr {$error + [dict get $delays $corner]}}]
-      set value [tcl::mathfunc::max {*}[lmap value [dict values $after] {expr {abs($value)}}]]
+      set value [largest_error $after]
       if {$value < $score} {
         set best $cell
         set best_errors $after
