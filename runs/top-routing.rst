@@ -226,4 +226,4 @@ The timing ECO was then run on this database twice. The first run inserted 98 ho
 
     [ERROR DRT-1231] Pin g_bank\[3\].u_bank.u_verdicts.g_row\[14\].row_reset_n_reg/SE does not have access point
 
-The net on that pin, ``scan_en_branch0_175``, was not among the 202 nets that the ECO had unrouted. A retry with that net's wires removed and the incremental global routing run again reached 26,731 violations in its first pass, about 11 minutes in, and was stopped. The cause of the growth was not found. The top's ECO is switched off again (``veena_crg_ECO`` in flow/backend.mk), and the routed database went on to the final stage unchanged, with its GDS and views.
+The net on that pin, ``scan_en_branch0_175``, was not among the 202 nets that the ECO had unrouted. A retry with that net's wires removed and the incremental global routing run again reached 26,731 violations in its first pass, about 11 minutes in, and was stopped. The cause of the growth was not found. A third run, outside the flow, also took the wires off every net of the cells within 0.5 um of a changed cell (1,391 cells, 2,996 nets). It stopped with the same DRT-1231 on the same pin four minutes in, so the fault lies in that pin's access beside the new cells rather than in a routed net, and the change was not kept. The top's ECO is switched off again (``veena_crg_ECO`` in flow/backend.mk), and the routed database went on to the final stage unchanged, with its GDS and views.
