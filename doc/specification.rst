@@ -553,6 +553,8 @@ All inputs and outputs are registered next to their pins, except ``cp_ready``. E
      - input and output 5 ns
      - 4,970
 
+Each port that is not wired straight into a lane gets a buffer at its pin, in the rows of the nearest region, and that buffer drives the wire to the register. The budget's ``BUFx2`` then drives only the pin's short stub. The ingress ports run straight into the lanes, which buffer them at their own pins.
+
 In shift all ports have 50% of the 10 ns period. ``cp_ready`` is the only input that reaches logic beyond a pin register. Its 520 ps must cover the fan-out to the enables of the 48 output flops and the queue's read pointer, which a small buffer tree does.
 
 The west edge is the congested one. A lane's 282 pins alternate between M4 and M6, 141 on each layer, about 0.25 um apart, which is one M4 track in five and one M6 track in four. ``clk`` and ``rst_n`` enter through the gap between lane 1 and lane 2. Pins on the notch's south edge and the north and south edges are on the vertical layers, and pins on the notch's west edge on the horizontal ones.

@@ -47,9 +47,10 @@ proc legalize {args} {
   rejoin_regions $lifted
 }
 
-# Shorten the wires of a legal placement, with the clock tree's cells held in place
+# Shorten the wires of a legal placement, with the clock tree's cells and the port buffers held in place
 # Spreading the units into their regions row by row, and legalizing repair's buffers among full rows, leaves the
-# wires far longer than the detailed placer's own swaps and moves do.
+# wires far longer than the detailed placer's own swaps and moves do. Left free, the port buffers of rs_bytes
+# moved 46 to 65 um from their pins towards their loads.
 proc improve_wires {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -57,7 +58,11 @@ proc improve_wires {} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {([$iterm isOutputSignal] && [$net getSigType] eq "CLOCK") || [llength [$net getBTerms]]} {
         lappend held $inst
         break
       }

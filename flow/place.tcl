@@ -54,6 +54,51 @@ set lifted [lift_regions]
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 restore_regions $lifted
 
+# Put each port's buffer at its pin
+# Timing-driven placement pulls a port buffer to its few loads. At the top it left rs_bytes[0] 108 um from its
+# buffer, on a wire that only the budget's BUFx2 drives, and the routed port net reached the buffer at 235 ps slew.
+# A buffer joins the region whose edge lies within 5 um of its pin, at the nearest point of that region. Left
+# free, the buffers of the reduced stream were legalized outside the fold's fence, west of the notch.
+set core [$block getCoreArea]
+set moved 0
+set joined 0
+foreach bterm [$block getBTerms] {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set area [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set nearest ""
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      set distance [expr {max([$boundary xMin] - $pin_x, 0, $pin_x - [$boundary xMax])
+                          + max([$boundary yMin] - $pin_y, 0, $pin_y - [$boundary yMax])}]
+      if {$distance <= 5 * $dbu && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+        set nearest [list $distance $region [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]]
+      }
+    }
+  }
+  if {$nearest ne "" && [$inst getGroup] eq "NULL"} {
+    lassign $nearest -> region area
+    [lindex [$region getGroups] 0] addInst $inst
+    incr joined
+  }
+  lassign $area x0 y0 x1 y1
+  set x [expr {min(max($pin_x - [$master getWidth] / 2, $x0), $x1 - [$master getWidth])}]
+  set y [expr {min(max($pin_y - [$master getHeight] / 2, $y0), $y1 - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "place: $moved port buffers put at their pins, $joined of them in a region"
+
 # Put every cell that stands in a region into that region's group
 # Buffers from repair and the top's own cells are in no group, and the legalizer treats regions as fences, so
 # without this it would carry each of them out of the region it stands in. A cell that repair put over a macro,
@@ -106,7 +151,6 @@ join_regions
 # regions kept it searching for over half an hour. The units are spread over the part of the region's largest box
 # that they took in global placement, grown until they fill at most 65% of it, so that a sparse region keeps
 # its units together. Units only pulled to the nearest edge pile up there and leave the legalizer as slow.
-set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
