@@ -48,6 +48,7 @@ proc legalize {args} {
 }
 
 # Shorten the wires of a legal placement, with the clock tree's cells and the port buffers held in place
+# A port buffer is the only cell on its port's net.
 # Spreading the units into their regions row by row, and legalizing repair's buffers among full rows, leaves the
 # wires far longer than the detailed placer's own swaps and moves do. Left free, the port buffers of rs_bytes
 # moved 46 to 65 um from their pins towards their loads.
@@ -59,10 +60,10 @@ proc improve_wires {} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL"} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      if {([$iterm isOutputSignal] && [$net getSigType] eq "CLOCK") || [llength [$net getBTerms]]} {
+      if {([$iterm isOutputSignal] && [$net getSigType] eq "CLOCK") || ([llength [$net getBTerms]] && [llength [$net getITerms]] == 1)} {
         lappend held $inst
         break
       }
@@ -71,6 +72,7 @@ proc improve_wires {} {
   foreach inst $held {
     $inst setPlacementStatus LOCKED
   }
+  puts "legalize: [llength $held] clock and port cells held while the wires are shortened"
   set lifted [lift_regions]
   improve_placement
   rejoin_regions $lifted
