@@ -22,10 +22,10 @@ finish: build/$(LEVEL)/final.gds
 block-views: build/$(LEVEL)/views.done
 
 lane-backend:
-	$(MAKE) -f Makefile -f flow/backend.mk block-views LEVEL=crg_lane
+	$(MAKE) block-views LEVEL=crg_lane
 
 top-backend: lane-backend
-	$(MAKE) -f Makefile -f flow/backend.mk finish LEVEL=veena_crg
+	$(MAKE) finish LEVEL=veena_crg
 
 # Clock tree
 build/%/cts.stamp: build/%/place.odb flow/cts.tcl flow/%/clock.tcl flow/%/backend.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \

@@ -36,8 +36,11 @@ report_corner_slack $reports/global_route_timing.txt
 puts "route: after global routing\n[exec cat $reports/global_route_timing.txt]"
 
 # Repair what the routed wires break, and route the changed nets again
+# Slews are repaired to 80% of the limit, because the extracted wires come out heavier than these estimates. With
+# no margin the routed top kept eight pins up to 14% over the limit, long nets from the far banks that an INVx1
+# drives.
 protect_block_inputs
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10
 # Go on when hold repair runs out of buffers (RSZ-0060), so that the misses are reported and judged
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15} message]} {

@@ -1,10 +1,11 @@
 # Top back-end settings
 
-# Repair hold to 5 ps
+# Repair hold to 8 ps
 # The top's own registers need no allowance for flat timing, which reads only the lanes' inner paths worse. With
 # 15 ps, 1,880 of the 3,208 endpoints that repair took on already had 0 to 15 ps, and their 3,092 buffers had to be
-# legalized among the far banks' and finalize's full rows.
-set hold_margin 5
+# legalized among the far banks' and finalize's full rows. With 5 ps, detailed routing left bank 0's 256x34 data
+# input at -0.6 ps at the fast corner, and the ECO that was to repair it could not route.
+set hold_margin 8
 
 # Shorten the wires after each legalization of placement and the clock tree
 # The regions' row-by-row spread and the legalization of repair's buffers left the wires about a third longer
