@@ -6,10 +6,10 @@ export ROUTE_THREADS
 backend_tcl = flow/corners.tcl flow/clock_plan.tcl flow/legalize.tcl
 
 # Repair timing on the routed database
-# The lane is signed off on its routed database as it stands. The top's ECO stopped in detailed routing on a
-# pin without an access point (DRT-1231), on a scan enable net that it had not changed, so it is off for now.
+# The lane is signed off on its routed database as it stands. The top's routed database keeps hold misses at
+# the fast corner that the ECO repairs.
 crg_lane_ECO := 0
-veena_crg_ECO := 0
+veena_crg_ECO := 1
 
 routed_views = $(foreach block,$($1_BLOCKS),build/$(block)/views.done)
 block_layouts = $(foreach block,$($1_BLOCKS),build/$(block)/final.gds)

@@ -72,6 +72,18 @@ top fifteenth clock tree        veena_crg  e83fde7  clock tree        -1.1      
 top ninth global route          veena_crg  642b5c1  global route      +1.1      0           -0.5       0         n/a       not read
 top ninth detailed route        veena_crg  642b5c1  route, GDS        -9.2      -17.8       -0.6       0         0 router  7,337
 top sign-off, second routed     veena_crg  642b5c1  sign-off          -12.0     -28.5       -0.6       0         66        7,337
+top sixteenth placement         veena_crg  none     placement         -52.2     -277.6      31.3       n/a       n/a       not read
+top seventeenth placement       veena_crg  248a4a6  placement         +0.4      0           38.4       n/a       n/a       not read
+top sixteenth clock tree        veena_crg  none     clock tree        -7.1      -22.3       +1.7       n/a       n/a       not read
+top tenth global route          veena_crg  none     global route      -77.1     -1,076.7    +1.9       0         n/a       not read
+lane fifth pass, sign-off       crg_lane   a6fd5cf  sign-off          +28.0     0           10.9       0         0         1,402
+top eighteenth placement        veena_crg  973475f  placement         -27.0     -142.4      27.2       n/a       n/a       not read
+top seventeenth clock tree      veena_crg  a6fd5cf  clock tree        +5.1      0           -0.6       n/a       n/a       not read
+top eleventh global route       veena_crg  a6fd5cf  global route      -5.2      -13.9       -5.7       0         n/a       not read
+top tenth detailed route        veena_crg  a6fd5cf  route, GDS        +1.5      0           -20.4      0         0 router  not read
+top sign-off, tenth route       veena_crg  a6fd5cf  sign-off          +1.5      0           -9.6       0         66        7,419
+top ECO on tenth route          veena_crg  a6fd5cf  ECO               +1.7      0           -3.1       n/a       0 router  not read
+top sign-off after ECO          veena_crg  a6fd5cf  sign-off          +1.7      0           -3.1       0         66        7,447
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -85,7 +97,7 @@ Records:
 - runs/lane-third-pass.rst: the lane routed on the new grid.
 - runs/top-clock-tree.rst: the top's first clock tree, its arrivals and why hold repair could not close it; the second pass with the port buffer at the pin, gate taps and macros hung in one batch, and the lanes moved onto the track grid.
 - runs/top-clock-tree.rst also holds the lighter trunk of ffb0521 that brought the tree to about 333 ps, and the delayed taps moved beside the repeaters (e83fde7).
-- runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, the detailed routings, the first routed top, the far banks' spread, the first clean routing and the ECO that stopped on it.
+- runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, the detailed routings, the first routed top, the far banks' spread, the first clean routing and the ECO that stopped on it, the router's stop on an unchanged database, and the tenth routing with the port buffers at their pins, its ECO, sign-off run and scripts.
 - runs/top-signoff.rst: the first and second sign-off runs of the routed top and the project's own scripts on them.
 
 runs/signoff.csv holds the main figures of the lane's last whole sign-off run, written by ``signoff run signoff/crg_lane.toml --record`` (commit 405311d), which its record check compares with later runs.

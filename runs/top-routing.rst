@@ -227,3 +227,93 @@ The timing ECO was then run on this database twice. The first run inserted 98 ho
     [ERROR DRT-1231] Pin g_bank\[3\].u_bank.u_verdicts.g_row\[14\].row_reset_n_reg/SE does not have access point
 
 The net on that pin, ``scan_en_branch0_175``, was not among the 202 nets that the ECO had unrouted. A retry with that net's wires removed and the incremental global routing run again reached 26,731 violations in its first pass, about 11 minutes in, and was stopped. The cause of the growth was not found. A third run, outside the flow, also took the wires off every net of the cells within 0.5 um of a changed cell (1,391 cells, 2,996 nets). It stopped with the same DRT-1231 on the same pin four minutes in, so the fault lies in that pin's access beside the new cells rather than in a routed net, and the change was not kept. The top's ECO is switched off again (``veena_crg_ECO`` in flow/backend.mk), and the routed database went on to the final stage unchanged, with its GDS and views.
+
+A later session ran the detailed router again on the ninth routing's database with nothing changed: fillers removed, no cell moved and no wire taken off, once as the ECO sets up and once with the route stage's layers and a fresh pin access (``pin_access``) before it. Both stopped 40 to 50% into their first pass with the same message on the same pin::
+
+    Completing 40% with 0 violations.
+    [ERROR DRT-1231] Pin g_bank\[3\].u_bank.u_verdicts.g_row\[14\].row_reset_n_reg/SE does not have access point
+
+So the fault does not lie in the ECO's changes or in the cells beside that pin. The flop's ``SE`` pin has a thin M2 bar (18 nm), which the full routing reached at its east end with an M2 wire and no V1. A second pass of the router on the routed lane, with nothing changed, ran to the end without this error (4 violations in its first pass, none after the third).
+
+Tenth routing: port buffers at their pins
+-----------------------------------------
+
+The second routed top missed setup by 12.0 ps at sign-off on the paths from ``rs_bytes[0]`` into the reduced input's beat enables. Its port net carried 29 fF to an input buffer 108 um from the pin::
+
+     1   29.2282    0.2356    0.1166    0.8625 ^ rs_bytes[0] (in)
+     2    1.9400    0.0185    0.0412    0.9037 ^ input12/Y (BUFx6f_ASAP7_75t_L)
+
+Timing-driven global placement had pulled the buffer to its two loads, so the long wire hung on the budget's ``BUFx2`` driver. The eight slew misses were long two-pin nets from the far banks driven by ``INVx1`` (up to 104 um and 22 fF), 14% over the limit on extracted wires although global routing's estimate had passed them. Hold missed by 0.6 ps on bank 0's 256x34 data input, which global routing's repair had left within its 5 ps margin.
+
+Placement now puts each port buffer at its pin after global placement, in the region whose edge lies within 5 um, and holds it there while the wires are shortened. Routing repairs slews to 80% of the limit, and the top repairs hold to 8 ps. Three placements led there:
+
+===========================================  ==============  =================================
+Placement                                    Setup (ps)      Port buffer to pin
+===========================================  ==============  =================================
+buffers at their pins, in no region          -52.2           legalized west of the notch, then 46 to 65 um
+in the nearest region, held (248a4a6)        +0.4            4.0 um mean, 25 um at most
+held, improve_wires fixed (973475f)          -27.0           the same
+===========================================  ==============  =================================
+
+In 248a4a6 improve_wires held every cell with a pin on a net that has a port, which took in the supply nets and so every cell. The wires were not shortened, and global routing needed 707,254 um instead of about 490,000 and read -77.1 ps after repair, so that run was stopped before detailed routing. With the fix only the port buffers and the clock drivers are held (560 cells). The -27.0 ps at placement was bank 4's ``done_valid`` into its verdict rows, which the clock tree stage's repair took to +5.1 ps.
+
+Global routing needed 489,150 um with no overflow. Its repair found 54 slews over the margin (81 buffers in 43 nets) and 29 setup endpoints, and inserted 724 hold buffers (191 with the 5 ps margin). After legalization it read setup -5.2 ps (``rs_half`` into a beat force register) and hold -5.7 ps (``rs_data[9]``). Detailed routing ended clean in 12 iterations (94 minutes for the stage, 24.6 GB):
+
+=========  ==========
+Iteration  a6fd5cf
+=========  ==========
+0          41,219
+1          14,493
+2          13,670
+3          1,594
+4          250
+5          63
+6 to 11    16 to 8
+12         0
+=========  ==========
+
+The route stage's own extraction::
+
+    route: 0 routing violations
+    slow: setup worst 1.5 ps, total 0.0 ps; hold worst 15.1 ps, total 0.0 ps
+    fast: setup worst 259.7 ps, total 0.0 ps; hold worst -20.4 ps, total -240.3 ps
+    slow: 6772 registers, insertion min 311.9 mean 337.5 max 365.3, skew 53.4
+    fast: 6772 registers, insertion min 183.9 mean 204.8 max 237.4, skew 53.6
+    largest macro pin error 32.0 ps
+
+The slews and setup are closed, but the clock tree came out later and wider than in the ninth routing (max 337.8 ps, skew 30.2 ps, macro pins within 18.2 ps). Its clock tree stage had already read a mean of 336.7 ps and a max of 352.3 ps against 328.8 and 343.2 before. After routing, bank 2's 256x34 pin is 32.0 ps early and the far banks' pins up to 19 ps late. The likely cause is the 724 hold buffers, which legalization set among the tree's cells, but this was not examined. The flow's hold misses at ``rs_data`` rest on its port budget, whose reference register it takes before the wires are extracted.
+
+Sign-off on this database (``signoff run signoff/veena_crg.toml -j 6``) gave SIGNOFF FAIL with 27 checks passed. Setup passes at +1.5 ps. Hold misses by 9.6 ps at FF on 8 endpoints (38.2 ps in all), worst ``u_queue.g_entry[0].entry[39]_reg/QN`` into ``g_bank[3].u_bank.reset_n_reg/SI``. No pin is over the slew limit, so electrical failed only on its stale pending row. drc kept the 66 M4.W.3 markers in lane 2.
+
+The timing ECO then ran on this database with the flow's own eco.tcl and settings, outside make. It found 478 hold endpoints within the 8 ps margin, inserted 337 hold buffers (381 cells changed, 759 nets unrouted), and its detailed routing went from 1,432 violations to none in about 15 minutes, with no DRT-1231. Its extraction::
+
+    eco: 0 routing violations
+    slow: setup worst 1.7 ps, total 0.0 ps; hold worst 24.9 ps, total 0.0 ps
+    fast: setup worst 259.6 ps, total 0.0 ps; hold worst -3.1 ps, total -3.1 ps
+
+The ECO is switched on for the top (``veena_crg_ECO`` in flow/backend.mk), and its database was put in the build in place of make's run of the same stage, before the final stage and the views.
+
+Sign-off on the database after the ECO (``signoff run signoff/veena_crg.toml -j 6``) gave SIGNOFF FAIL with 26 checks passed::
+
+    OPEN  slack        34 of 36 items passed
+          fail hold/func/FF: -0.003122 ns (at least 0), sweep_address[2]_reg/QN to u_reduced_input.beat_data[65]_reg/SI; 1 of 15561 endpoints miss
+    FAIL  record       17 of 18 items passed
+          fail wire_length_um: 4.1196e+05, recorded as 4.0226e+05 (within 8.05e+03)
+
+Setup passes at +1.7 ps, the slews pass, and electrical failed only on its stale slew row, which was then removed. The record check compares with the figures of 642b5c1, so the run was repeated with ``--record`` after the pending rows were brought up to date.
+
+The project's own scripts on the same database:
+
+==================  ==================================================================  ========
+Script              Result                                                              Verdict
+==================  ==================================================================  ========
+flat-timing         func setup +1.7 ps at SS, hold -3.1 ps at FF; shift hold +8.2 ps    fail
+clock-report        insertion 365.2 ps at SS (mean 331.6, skew 64.4); macro pins        fail
+                    26.2 ps at SS and 26.4 ps at FF from plan
+cell-budgets        hold buffers 3.15% of cell area, SLVT 0%                            pass
+port-buffers        both levels                                                         pass
+scan-shift          2 lane chains, 16 top chains on the routed netlists                 pass
+four-state          no unknown control output after reset                               pass
+==================  ==================================================================  ========
+
+The lane, built again with its port buffers at their pins and the slew margin, passed its whole sign-off run (28 checks, setup +28.0 ps, hold +10.9 ps, drop 0.413%).

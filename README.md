@@ -4,9 +4,9 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after routing](doc/images/veena_crg_routed.png)
 
-The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit bdf9207's lane, run again at 642b5c1). The top is routed clean, with its GDS and views (commit 642b5c1). Its sign-off run gives SIGNOFF FAIL with 22 checks passed, among them rtl, routing, lvs, macros, ir, clocks and gatesim (runs/top-signoff.rst, second routed top). What it still misses is setup by 12.0 ps on five endpoints behind `rs_bytes[0]`, hold by 0.6 ps on one macro input, 8 pins over the slew limit, and 66 DRC markers of one class inside lane 2. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean and repaired by its timing ECO, with its GDS and views (commit a6fd5cf with the ECO switched on). Its sign-off run gives SIGNOFF FAIL with 26 checks passed, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.7 ps (runs/top-routing.rst, tenth routing). What it still misses is hold by 3.1 ps on one scan path at the fast corner, the clock limits (insertion 365.2 ps against 350 ps, two macro pins 26.2 and 26.4 ps from plan), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
 
-The picture is the routed top of commit 642b5c1, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
+The picture is the routed top of commit a6fd5cf after its ECO, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
 
 ## Targets and results
 
@@ -19,40 +19,41 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
 | Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102 | top: `make ci`; lane: whole sign-off run | 4af21a0; bdf9207 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
-| CI wall time | aim 20 minutes | 176 s, passing | `.ci/run` from a clean clone with an empty HOME | aba25a7 |
+| CI wall time | aim 20 minutes | 243 s, passing | `.ci/run` from a clean clone with an empty HOME | 248a4a6 |
 | Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
-| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +22.1 ps | `signoff run signoff/crg_lane.toml` (whole run, SIGNOFF PASS) | bdf9207 (lane built at b01f03f with the grid change) |
-| Lane hold at FF | slack at least 0 | +10.3 ps | same | same |
-| Lane clock insertion / skew | 350 ps / 80 ps | 171.4 ps mean / 21.0 ps at SS | flow report of the routed lane | 75832ba, rebuilt the same at d10212c |
-| Lane context macro clock pins | within 25 ps of plan | 15.8 ps at SS, 3.6 ps at FF | same | same |
-| Lane static IR drop | 0.5% | 0.413% VDD, 0.394% VSS | lane's whole sign-off run | bdf9207 (lane built at b01f03f with the grid change) |
-| Lane DRC | no class beyond a stock block's | passes, 18,137 markers in 20 stock classes only | same | same |
-| Top setup at placement, SS | no worse than -50 ps | -8.9 ps (ideal clocks, estimate) | `make place LEVEL=veena_crg`, place_timing.txt | cf7aa2d |
+| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +28.0 ps | `signoff run signoff/crg_lane.toml` (whole run, SIGNOFF PASS) | a6fd5cf |
+| Lane hold at FF | slack at least 0 | +10.9 ps | same | same |
+| Lane clock insertion / skew | 350 ps / 80 ps | 182.5 ps max, 171.8 ps mean / 21.8 ps at SS | flow report of the routed lane (route_clock.txt) | a6fd5cf |
+| Lane context macro clock pins | within 25 ps of plan | 15.6 ps | same | same |
+| Lane static IR drop | 0.5% | 0.413% VDD, 0.394% VSS | lane's whole sign-off run | a6fd5cf |
+| Lane DRC | no class beyond a stock block's | passes, 18,038 markers in stock classes only | same | same |
+| Top setup at placement, SS | no worse than -50 ps | -27.0 ps (ideal clocks, estimate; +5.1 ps after the clock tree's repair) | `make place LEVEL=veena_crg`, place_timing.txt | 973475f |
 | Top floorplan and scan targets | scripts/check_floorplan.tcl | 27 of 27 pass, chains at most 665 flops | `make check-floorplan LEVEL=veena_crg` | 4af21a0 |
-| Top scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains on the routed netlist, pass; four-state pass | `scripts/scan_shift.sh`, `scripts/four_state.sh` | 642b5c1 (routed top) |
-| Top clock insertion / skew at SS | 350 ps / 80 ps | 337.8 ps max, 319.2 ps mean / 37.1 ps, measured flat on the routed top over 9,968 registers (FF: 209.8 / 30.3 ps), pass | `make clock-report` | 642b5c1 (routed top) |
-| Top macro and lane clock pins | within 25 ps of plan | 17.1 ps at SS, 6.4 ps at FF, 18 pins, pass | same | same |
-| Top global routing | no overflow | 0 overflow, 487,671 um; setup +1.1 ps at SS and hold -0.5 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` | 642b5c1 |
-| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | -12.0 ps, 5 endpoints (`rs_bytes[0]` into the beat enables); flat timing -10.8 ps | `signoff run signoff/veena_crg.toml` (whole run, SIGNOFF FAIL), `make flat-timing` | 642b5c1 (routed top) |
-| Top hold at FF | slack at least 0 | -0.6 ps, 1 endpoint (bank 0's 256x34 data input), the same in flat timing | same | same |
-| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations; 66 DRC markers of M4.W.3 inside lane 2, on 103 of 512 windows | same | same |
-| Top static IR drop | 2.5% | 1.57% VDD, 0.89% VSS | same | same |
+| Top scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains on the routed netlist, pass; four-state pass | `scripts/scan_shift.sh`, `scripts/four_state.sh` | a6fd5cf (routed top after ECO) |
+| Top clock insertion / skew at SS | 350 ps / 80 ps | 365.2 ps max, 331.6 ps mean / 64.4 ps, measured flat over 9,968 registers (FF: 237.4 / 56.5 ps), **insertion misses** | `make clock-report` | a6fd5cf (routed top after ECO) |
+| Top macro and lane clock pins | within 25 ps of plan | 26.2 ps at SS (bank 2's 256x34), 26.4 ps at FF (bank 3's 256x64), 18 pins, **misses** | same | same |
+| Top global routing | no overflow | 0 overflow, 489,150 um; setup -5.2 ps at SS and hold -5.7 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` | a6fd5cf |
+| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +1.7 ps; flat timing +1.7 ps | `signoff run signoff/veena_crg.toml` (whole run, SIGNOFF FAIL), `make flat-timing` | a6fd5cf (routed top after ECO) |
+| Top hold at FF | slack at least 0 | -3.1 ps, 1 endpoint (a scan path into the reduced input's beat register), the same in flat timing; -9.6 ps on 8 endpoints before the ECO | same | same |
+| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations; 66 DRC markers of M4.W.3 inside lane 2, on 103 of 512 windows, where the check leaves out the lane's context macro pins | same | same |
+| Top static IR drop | 2.5% | 1.16% VDD, 1.08% VSS | same | same |
 | Top LVS | clean | pass (0 shorts, 0 opens) | same | same |
-| Hold buffers and SLVT share (block) | under 10% / at most 25% | 2.54% (lane 4.24%, top 1.24%) / 0% | `make cell-budgets` on both routed levels | same |
+| Hold buffers and SLVT share (block) | under 10% / at most 25% | 3.15% (lane 4.20%, top 2.36%) / 0% | `make cell-budgets` on both routed levels | same |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off, the top's floorplan, placement, scan chains and their shift, its clock tree within the insertion, skew and macro pin limits, its clean routing with GDS and views, and its rtl, equivalence, LVS, drop and clock checks.
+Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off, the top's floorplan, placement, scan chains and their shift, its setup and slews, its clean routing with GDS and views, and its rtl, equivalence, LVS, drop and clock checks.
 
 Open:
-- Setup at the slow corner misses by 12.0 ps (flat timing 10.8 ps) on five paths from `rs_bytes[0]`, whose port net reaches its input buffer with a 235 ps slew, through the reduced input's byte-enable decode into `beat_enable`.
-- Hold at the fast corner misses by 0.6 ps on one input of bank 0's 256x34 macro, and 8 pins are over the 320 ps slew limit (worst 364.8 ps).
-- The top's timing ECO (`flow/eco.tcl`) is off. Its legalization now lifts the regions, but its detailed routing stopped on a pin without an access point (`DRT-1231`) on a net that it had not changed, and a retry rerouted far more than its own nets (runs/top-routing.rst, ninth detailed routing).
-- 66 DRC markers of M4.W.3 lie inside lane 2 at its context macro's pins, which the lane's own run takes as a black box.
+- Hold at the fast corner misses by 3.1 ps on one scan path (`sweep_address[2]_reg` into the reduced input's beat register). The timing ECO (`flow/eco.tcl`) took hold from -9.6 ps on 8 endpoints to this, with 337 hold buffers. Setup and slew now pass, after the port buffers were put at their pins and slews repaired to 80% of the limit.
+- The clock tree misses its limits on the routed top of a6fd5cf: insertion 365.2 ps at SS against 350 ps, and bank 2's 256x34 pin 26.2 ps early at SS and bank 3's 256x64 pin 26.4 ps late at FF against 25 ps. The tree already came out later at its own stage (352.3 ps) than on 642b5c1 (343.2 ps), and routing widened it. The likely cause is the 724 hold buffers that the 8 ps margin adds after global routing, but it was not examined, and no run with the 5 ps margin and the new port buffers has been made.
+- The top's detailed router stops with `DRT-1231` when it runs again on the routed database of 642b5c1, even with nothing changed. On the database of a6fd5cf the ECO routed without it. The cause was not found (runs/top-routing.rst).
+- 66 DRC markers of M4.W.3 lie inside lane 2. They are the M4 pads of the lane's supply stacks on its context macro's 96 nm supply pins, which the top's check does not draw, while it draws the pins of the top's own macros. The lane's own run draws them and passes drc, and stands in.
 - Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels.
-- Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was read in the RTL and judged not observable with traffic that the interface allows: entry 6 is never written and read at one edge because the credit check keeps the queue below 16 with a write, the `match_recent` branch is only enabled in a cycle whose chunk stage is empty, `pending` needs a new ring request within three ring cycles of the last answer, and the register is cleared at the second reset edge of the eight that the interface requires. No mutated copy of these was simulated.
+- Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. Entry 6 would have to be read at the edge that writes it, which needs 16 waiting records and a write, and the credit rule never allows that. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The mutation check was run again on both levels on the current synthesized netlists, with the same survivors.
+- By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`. They stay in the frozen RTL, and no simulation beyond the mutation check has shown it.
+- The top of a6fd5cf was built by make from synthesis to routing in a new build folder. Its ECO ran outside make, with the flow's own eco.tcl and settings on that routed database, and its result went to the final stage in place of make's run of the ECO. `make signoff` has not been run end to end.
 - The SRAM pin band in the top's grid was added against a routing fault whose cause turned out to be elsewhere, and no routing without it has been run.
-- The top's sign-off run was not repeated after its pending rows were brought up to date; the lane's run was, and the top's levels check then passes on its own.
 
 ## Using the repository
 
@@ -71,7 +72,7 @@ Other targets:
 | `make place LEVEL=crg_lane` | the lane from synthesis to detailed placement |
 | `make place-top` | the lane's abstract and timing views, then the top through placement |
 | `make lane-backend` | the lane's clock tree, routing, GDS and routed views |
-| `make -f Makefile -f flow/backend.mk block-views LEVEL=veena_crg` | the top's abstract (blocked over the L, the notch free) and its SS, TT and FF timing models, after its GDS |
+| `make block-views LEVEL=veena_crg` | the top's abstract (blocked over the L, the notch free) and its SS, TT and FF timing models, after its GDS |
 | `make eco LEVEL=...` | the timing ECO on a level's routed database (passed on unchanged where the level takes none) |
 | `make four-state`, `make scan-shift` | the Icarus reset simulation and the scan shift through every chain |
 | `make reports` | flat timing, the clock report, the cell budgets and the port buffer check |
