@@ -83,7 +83,7 @@ top eleventh global route       veena_crg  a6fd5cf  global route      -5.2      
 top tenth detailed route        veena_crg  a6fd5cf  route, GDS        +1.5      0           -20.4      0         0 router  not read
 top sign-off, tenth route       veena_crg  a6fd5cf  sign-off          +1.5      0           -9.6       0         66        7,419
 top ECO on tenth route          veena_crg  a6fd5cf  ECO               +1.7      0           -3.1       n/a       0 router  not read
-top sign-off after ECO          veena_crg  a6fd5cf  sign-off          +1.7      0           -3.1       0         66        7,447
+top sign-off after ECO          veena_crg  7d2e888  sign-off          +1.7      0           -3.1       0         66        7,447
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -100,4 +100,4 @@ Records:
 - runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, the detailed routings, the first routed top, the far banks' spread, the first clean routing and the ECO that stopped on it, the router's stop on an unchanged database, and the tenth routing with the port buffers at their pins, its ECO, sign-off run and scripts.
 - runs/top-signoff.rst: the first and second sign-off runs of the routed top and the project's own scripts on them.
 
-runs/signoff.csv holds the main figures of the lane's last whole sign-off run, written by ``signoff run signoff/crg_lane.toml --record`` (commit 405311d), which its record check compares with later runs.
+runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's at commit 405311d and the top's at 7d2e888 (the routed top of a6fd5cf after its ECO). The record check compares later runs with them.

@@ -4,7 +4,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after routing](doc/images/veena_crg_routed.png)
 
-The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean and repaired by its timing ECO, with its GDS and views (commit a6fd5cf with the ECO switched on). Its sign-off run gives SIGNOFF FAIL with 26 checks passed, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.7 ps (runs/top-routing.rst, tenth routing). What it still misses is hold by 3.1 ps on one scan path at the fast corner, the clock limits (insertion 365.2 ps against 350 ps, two macro pins 26.2 and 26.4 ps from plan), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean and repaired by its timing ECO, with its GDS and views (the flow of a6fd5cf with the top's ECO switched on at 7d2e888). Its sign-off run gives SIGNOFF OPEN with 26 checks passed, everything that fails standing in the pending list, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.7 ps (runs/top-routing.rst, tenth routing). What it still misses is hold by 3.1 ps on one scan path at the fast corner, the clock limits (insertion 365.2 ps against 350 ps, two macro pins 26.2 and 26.4 ps from plan), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
 
 The picture is the routed top of commit a6fd5cf after its ECO, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
 
@@ -19,7 +19,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
 | Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102 | top: `make ci`; lane: whole sign-off run | 4af21a0; bdf9207 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
-| CI wall time | aim 20 minutes | 243 s, passing | `.ci/run` from a clean clone with an empty HOME | 248a4a6 |
+| CI wall time | aim 20 minutes | 279 s, passing | `.ci/run` from a clean clone with an empty HOME | 7d2e888 |
 | Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
 | Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +28.0 ps | `signoff run signoff/crg_lane.toml` (whole run, SIGNOFF PASS) | a6fd5cf |
 | Lane hold at FF | slack at least 0 | +10.9 ps | same | same |
@@ -33,7 +33,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Top clock insertion / skew at SS | 350 ps / 80 ps | 365.2 ps max, 331.6 ps mean / 64.4 ps, measured flat over 9,968 registers (FF: 237.4 / 56.5 ps), **insertion misses** | `make clock-report` | a6fd5cf (routed top after ECO) |
 | Top macro and lane clock pins | within 25 ps of plan | 26.2 ps at SS (bank 2's 256x34), 26.4 ps at FF (bank 3's 256x64), 18 pins, **misses** | same | same |
 | Top global routing | no overflow | 0 overflow, 489,150 um; setup -5.2 ps at SS and hold -5.7 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` | a6fd5cf |
-| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +1.7 ps; flat timing +1.7 ps | `signoff run signoff/veena_crg.toml` (whole run, SIGNOFF FAIL), `make flat-timing` | a6fd5cf (routed top after ECO) |
+| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +1.7 ps; flat timing +1.7 ps | `signoff run signoff/veena_crg.toml --record` (whole run, SIGNOFF OPEN), `make flat-timing` | 7d2e888 (routed top of a6fd5cf after ECO) |
 | Top hold at FF | slack at least 0 | -3.1 ps, 1 endpoint (a scan path into the reduced input's beat register), the same in flat timing; -9.6 ps on 8 endpoints before the ECO | same | same |
 | Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations; 66 DRC markers of M4.W.3 inside lane 2, on 103 of 512 windows, where the check leaves out the lane's context macro pins | same | same |
 | Top static IR drop | 2.5% | 1.16% VDD, 1.08% VSS | same | same |
@@ -63,7 +63,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top, `--only lock,design` on the lane, the lane through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on both levels. From a clean clone with an empty HOME it passed in 199 s at commit 68e90d5, in 277 s at 46936f1, in 264 s at 51a817b, in 200 s at bf07681 and in 176 s at aba25a7. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top, `--only lock,design` on the lane, the lane through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on both levels. From a clean clone with an empty HOME it passed in 199 s at commit 68e90d5, in 277 s at 46936f1, in 264 s at 51a817b, in 200 s at bf07681, in 176 s at aba25a7, in 243 s at 248a4a6 and in 279 s at 7d2e888. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
 
 Other targets:
 
