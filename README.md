@@ -4,7 +4,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after routing](doc/images/veena_crg_routed.png)
 
-The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean and repaired by its timing ECO, with its GDS and views (the flow of a6fd5cf with the top's ECO switched on at 7d2e888). Its sign-off run gives SIGNOFF OPEN with 26 checks passed, everything that fails standing in the pending list, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.7 ps (runs/top-routing.rst, tenth routing). What it still misses is hold by 3.1 ps on one scan path at the fast corner, the clock limits (insertion 365.2 ps against 350 ps, two macro pins 26.2 and 26.4 ps from plan), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean and repaired by its timing ECO, with its GDS and views (the flow of a6fd5cf with the top's ECO switched on at 7d2e888). Its sign-off run gives SIGNOFF OPEN, with everything that fails in the pending list. 26 checks pass, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.7 ps (runs/top-routing.rst, tenth routing). What it still misses is hold by 3.1 ps on one scan path at the fast corner, the clock limits (insertion 365.2 ps against 350 ps, two macro pins 26.2 and 26.4 ps from plan), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
 
 The picture is the routed top of commit a6fd5cf after its ECO, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
 
