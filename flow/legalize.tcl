@@ -48,10 +48,9 @@ proc legalize {args} {
 }
 
 # Shorten the wires of a legal placement, with the clock tree's cells and the port buffers held in place
-# A port buffer is the only cell on its port's net.
 # Spreading the units into their regions row by row, and legalizing repair's buffers among full rows, leaves the
 # wires far longer than the detailed placer's own swaps and moves do. Left free, the port buffers of rs_bytes
-# moved 46 to 65 um from their pins towards their loads.
+# moved 46 to 65 um from their pins towards their loads. A port buffer is the only cell on its port's net.
 proc improve_wires {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
