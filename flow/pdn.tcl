@@ -63,37 +63,11 @@ add_pdn_connect -grid srams -layers {M4 M9} -max_columns 3 -cut_pitch 0.114
 
 pdngen
 
-# Find the via stacks' shapes between M2 and M8, each with the centre that every via and pad of its stack shares
-# A stack is taken out or kept whole by testing that centre. The rails' own M1 to M2 vias stay.
-source flow/$design/backend.tcl
-set kept_layers {M1 M2 M8 M9}
-set stack_shapes {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
-        set layer [$via getBottomLayer]
-        lassign [$box getViaXY] x y
-      } else {
-        set layer [$box getTechLayer]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      if {[lsearch $kept_layers [$layer getName]] < 0} {
-        lappend stack_shapes [list $box $net_name $x $y]
-      }
-    }
-  }
-}
-
 # Keep via stacks out of the band in front of each SRAM's signal pins
 # The band was added when detailed routing found no path out of 28 SRAM pins (DRT-0255). Their cause was the
 # macros' half-pitch offset from the M4 tracks, and no run has yet shown whether the band is still needed. It is
-# the level's clearance outside the pin edge and a third of it inside.
+# the level's clearance outside the pin edge and a third of it inside. The rails' own M1 to M2 vias stay.
+source flow/$design/backend.tcl
 set removed 0
 if {$macro_pin_clearance > 0} {
   set outside [expr {round($macro_pin_clearance * $dbu)}]
@@ -117,70 +91,40 @@ if {$macro_pin_clearance > 0} {
       lappend bands [list [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] [$box yMax]]
     }
   }
-  set kept {}
-  foreach shape $stack_shapes {
-    lassign $shape box net_name x y
-    set inside_band 0
-    foreach band $bands {
-      lassign $band x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set inside_band 1
-        break
+  set kept_layers {M1 M2 M8 M9}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          set layer [$via getBottomLayer]
+          lassign [$box getViaXY] x y
+        } else {
+          set layer [$box getTechLayer]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[lsearch $kept_layers [$layer getName]] >= 0} {
+          continue
+        }
+
+        # Test the centre, which every via and pad of one stack shares, so that a stack goes whole or stays whole
+        foreach band $bands {
+          lassign $band x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            odb::dbSBox_destroy $box
+            incr removed
+            break
+          }
+        }
       }
     }
-    if {$inside_band} {
-      odb::dbSBox_destroy $box
-      incr removed
-    } else {
-      lappend kept $shape
-    }
   }
-  set stack_shapes $kept
 }
 puts "pdn: $removed via and pad shapes taken out of the SRAM pin bands"
-
-# Keep the stacks of only every few supply pin rows on each SRAM
-# A stack's M6 pad stands on each pin row under each M9 strap, and with a stack on every row they blocked about 40%
-# of the M6 tracks across a 256x64 macro. Global routing then led the far trunk of the top's clock round the far
-# banks on M4 and M2.
-set thinned 0
-if {$sram_stack_step > 1} {
-  foreach inst [$block getInsts] {
-    if {![string match fake* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set over {}
-    foreach shape $stack_shapes {
-      lassign $shape shape_box net_name x y
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        lappend over $shape
-      }
-    }
-
-    # Number each net's pin rows from the bottom, taking centres within 20 nm as one row
-    foreach net_name {VDD VSS} {
-      set row_of {}
-      set row -1
-      set last ""
-      foreach y [lsort -integer -unique [lmap shape $over {expr {[lindex $shape 1] eq $net_name ? [lindex $shape 3] : [continue]}}]] {
-        if {$last eq "" || $y - $last > 20} {
-          incr row
-        }
-        dict set row_of $y $row
-        set last $y
-      }
-      foreach shape $over {
-        lassign $shape shape_box shape_net x y
-        if {$shape_net eq $net_name && [dict get $row_of $y] % $sram_stack_step != 0} {
-          odb::dbSBox_destroy $shape_box
-          incr thinned
-        }
-      }
-    }
-  }
-}
-puts "pdn: $thinned via and pad shapes taken off the SRAMs' pin rows between kept stacks"
 
 # Find the SRAMs
 set tech [ord::get_db_tech]

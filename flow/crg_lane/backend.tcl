@@ -12,7 +12,6 @@ set improve_wires 0
 # Keep every supply via stack
 # The context macro's pins route, and the lane's drop is set at that macro's own stacks.
 set macro_pin_clearance 0
-set sram_stack_step 1
 
 # Thicken the grid at the context macro and the rail ends
 # With the plain grid the lane dropped 0.68% on VDD at the macro and 0.92% on VSS at its clock driver, against a

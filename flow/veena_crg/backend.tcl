@@ -18,11 +18,6 @@ set improve_wires 1
 # A routing without the band has not been run.
 set macro_pin_clearance 3.0
 
-# Drop the SRAMs' supply stacks on every fourth pin row of each net only
-# With a stack on every row the pads blocked about 40% of the M6 tracks over each SRAM, and the far trunk of the
-# clock was routed round the far banks. The SRAMs' share of the drop is small, with 14 stacks under each strap.
-set sram_stack_step 4
-
 # Keep the plain grid
 # The top's M9 straps are anchored at the lanes' pins, and the denser grid has not been tried at this level.
 set dense_grid 0
