@@ -43,14 +43,14 @@ proc cell_places {} {
 set before [cell_places]
 
 # Trim the clock tree's delay cells to the plan on the extracted wires
-# Detailed routing moves arrivals by up to 30 ps from the tree stage's estimates. On the routed top of a6fd5cf
-# the far trunk's wire took 34 ps where 17 had been estimated, because global routing led it round the far banks
-# on M4 and M2. Each chain of delay cells is timed again with its sinks: the registers below a tap or a gate
-# against the registers' mean, and a macro's or a lane's clock pin against its plan. A cell is swapped for
-# another delay cell, or taken out, where that brings the sinks nearer at both corners.
+# Detailed routing moves arrivals by up to 30 ps from the tree stage's estimates. Each chain of delay cells is
+# timed again with its sinks: the registers below a tap or a gate against the registers' mean, and a macro's or a
+# lane's clock pin against its plan. A cell is swapped for another delay cell where that brings the sinks nearer
+# at both corners. Only cells whose input net has no other load are swapped, because the nets on a changed cell
+# are routed again. A trim that also took out cells and changed the trunk's nets left setup at -75.6 ps after
+# routing.
 set clock [get_name [lindex [all_clocks] 0]]
 set delay_masters [lmap cell {BUFx2 BUFx3 BUFx4 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {string cat ${cell}_ASAP7_75t_L}]
-set trimmed_nets {}
 for {set round 1} {$round <= 2} {incr round} {
 
   # Find the chain that each register and each macro pin hangs below
@@ -115,11 +115,10 @@ for {set round 1} {$round <= 2} {incr round} {
     set best ""
     set best_error [expr {$error - 2.0}]
     foreach cell [dict get $chains $chain] {
-      set input [get_pins [$cell getName]/A]
+      if {[llength [[[$cell findITerm A] getNet] getITerms]] > 2} {
+        continue
+      }
       set output [get_pins [$cell getName]/Y]
-      set own [dict map {corner target} $errors {
-        expr {[pin_arrival $input $clock $corner] - [pin_arrival $output $clock $corner]}}]
-      set trials [list [list remove $own]]
       set master [$cell getMaster]
       foreach other $delay_masters {
         if {$other eq [$master getName]} {
@@ -127,16 +126,11 @@ for {set round 1} {$round <= 2} {incr round} {
         }
         set before_swap [dict map {corner target} $errors {pin_arrival $output $clock $corner}]
         $cell swapMaster [[ord::get_db] findMaster $other]
-        set shift [dict map {corner target} $errors {expr {[pin_arrival $output $clock $corner] - [dict get $before_swap $corner]}}]
-        $cell swapMaster $master
-        lappend trials [list $other $shift]
-      }
-      foreach trial $trials {
-        lassign $trial change shift
         set after [tcl::mathfunc::max {*}[lmap corner {slow fast} {
-          expr {abs([dict get $errors $corner] + [dict get $shift $corner])}}]]
+          expr {abs([dict get $errors $corner] + [pin_arrival $output $clock $corner] - [dict get $before_swap $corner])}}]]
+        $cell swapMaster $master
         if {$after < $best_error} {
-          set best [list $cell $change]
+          set best [list $cell $other]
           set best_error $after
         }
       }
@@ -144,23 +138,10 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$best eq ""} {
       continue
     }
-    lassign $best cell change
-    puts [format "eco: clock chain %s %.1f/%.1f ps off, %s %s, predicted %.1f ps" $chain [dict get $errors slow] \
-      [dict get $errors fast] [expr {$change eq "remove" ? "removed" : "swapped to $change:"}] [$cell getName] $best_error]
-    if {$change eq "remove"} {
-      set input_net [[$cell findITerm A] getNet]
-      set output_net [[$cell findITerm Y] getNet]
-      set loads [lsearch -all -inline -not -exact [$output_net getITerms] [$cell findITerm Y]]
-      odb::dbInst_destroy $cell
-      foreach iterm $loads {
-        $iterm connect $input_net
-      }
-      odb::dbNet_destroy $output_net
-      est::estimate_parasitic_net [get_nets [$input_net getName]]
-      lappend trimmed_nets $input_net
-    } else {
-      $cell swapMaster [[ord::get_db] findMaster $change]
-    }
+    lassign $best cell master
+    puts [format "eco: clock chain %s %.1f/%.1f ps off, %s swapped to %s, predicted %.1f ps" $chain \
+      [dict get $errors slow] [dict get $errors fast] [$cell getName] $master $best_error]
+    $cell swapMaster [[ord::get_db] findMaster $master]
     incr changes
   }
   puts "eco: clock trim round $round changed $changes chains"
@@ -178,7 +159,6 @@ protect_block_inputs
 for {set pass 1} {$pass <= 2} {incr pass} {
   if {$pass > 1} {
     set before [cell_places]
-    set trimmed_nets {}
   }
   remove_fillers
   global_route -start_incremental
@@ -214,9 +194,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
   # Take the wires off every net on a changed cell, so that the router joins its pins again
   set nets [dict create]
-  foreach net $trimmed_nets {
-    dict set nets [$net getName] $net
-  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
