@@ -7,16 +7,17 @@ backend_tcl = flow/corners.tcl flow/clock_plan.tcl flow/legalize.tcl
 
 # Repair timing on the routed database
 # The lane is signed off on its routed database as it stands. The top's routed database keeps hold misses at
-# the fast corner that the ECO repairs.
+# the fast corner that the ECO repairs, and clock pins off their plan that the clock trim before it moves back.
 crg_lane_ECO := 0
 veena_crg_ECO := 1
 
 routed_views = $(foreach block,$($1_BLOCKS),build/$(block)/views.done)
 block_layouts = $(foreach block,$($1_BLOCKS),build/$(block)/final.gds)
 
-.PHONY: cts route eco finish block-views lane-backend top-backend
+.PHONY: cts route trim eco finish block-views lane-backend top-backend
 cts: build/$(LEVEL)/cts.odb
 route: build/$(LEVEL)/route.odb
+trim: build/$(LEVEL)/trim.odb
 eco: build/$(LEVEL)/eco.odb
 finish: build/$(LEVEL)/final.gds
 block-views: build/$(LEVEL)/views.done
@@ -43,8 +44,16 @@ build/%/route.stamp: build/%/cts.odb flow/route.tcl flow/%/backend.tcl $(backend
 build/%/route.odb: build/%/route.stamp
 	$(call run,$(call openroad,route),route)
 
+# Clock trim
+build/%/trim.stamp: build/%/route.odb flow/clock_trim.tcl flow/%/clock.tcl $(backend_tcl) $$(call flow_sdc,$$*) \
+    $$(call macro_views,$$*) $$(call routed_views,$$*) FORCE
+	$(call stamp,$(THREADS) $(ALLOW_SLVT) $($*_ECO))
+
+build/%/trim.odb: build/%/trim.stamp
+	$(call run,env TIMING_ECO=$($*_ECO) $(call openroad,clock_trim),trim)
+
 # Timing ECO
-build/%/eco.stamp: build/%/route.odb flow/eco.tcl flow/%/backend.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \
+build/%/eco.stamp: build/%/route.odb build/%/trim.odb flow/eco.tcl flow/%/backend.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \
     $$(call routed_views,$$*) FORCE
 	$(call stamp,$(THREADS) $(ROUTE_THREADS) $(ALLOW_SLVT) $($*_ECO))
 
