@@ -586,7 +586,7 @@ Each sink gets a planned arrival. Registers are planned at 290 ps at the slow co
 
 A macro's clock pin is planned at the register arrival less its shape's internal latency at that corner, from the shape's view. Moving the pin early by that latency puts the array's internal clock on the register arrival, so macro paths see the clock that flop-to-flop paths see, and hold between a macro and its neighbouring flops is not biased by the macro's shape. A lane's clock pin is planned at the register arrival less the lane's own insertion delay from its timing view at that corner, and inside the lane the same rule holds for its context macro. The far banks and the lanes are tied to the register tree after it is built, and their pins are moved to plan with delay buffers on their leaf nets.
 
-Detailed routing moves arrivals by up to 30 ps from the tree stage's estimates. A clock trim on the routed database therefore times every chain of delay cells again with the extracted wires, before the timing ECO. The registers below a tap or a gate are held against the mean register arrival, and a macro's or a lane's clock pin against its plan. Where a chain's sinks are more than 5 ps off at either corner, one of its cells is swapped for another delay cell if that brings them at least 2 ps nearer at both corners, in two rounds at most. Only cells whose input net has no other load are swapped, because the nets on a changed cell are routed again, and no trunk net may be. A tap whose only delay cell hangs on the trunk, a tap without one and a macro hung on the far trunk therefore keep their routed arrivals. The ECO reads the trimmed database in a session of its own, so that the port budgets take their reference register from the trimmed tree.
+Detailed routing moves arrivals by up to 30 ps from the tree stage's estimates. A clock trim on the routed database therefore times the chain of delay cells in front of each macro's and each lane's clock pin again with the extracted wires, before the timing ECO. Where a pin is more than 5 ps off its plan at either corner, one cell of its chain is swapped for another delay cell if that brings the pin at least 2 ps nearer at both corners, in two rounds at most. Each swap is timed at the pin itself. Only cells whose input net has no other load are swapped, because the nets on a changed cell are routed again, and no trunk net may be. A macro hung on the far trunk without a delay cell keeps its routed arrival, and so do the register taps, which stay as the tree stage balanced them. The ECO reads the trimmed database in a session of its own, so that the port budgets take their reference register from the trimmed tree.
 
 .. list-table::
    :header-rows: 1

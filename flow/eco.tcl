@@ -47,7 +47,6 @@ foreach name [split [string trim [exec cat $out_dir/trim.txt]] \n] {
   }
 }
 
-
 # Repair setup, then hold to the level's margin, and route the changes, twice while hold misses at the fast corner
 # After one pass a scan path that had met the margin missed by 3.1 ps, once the buffers around it were legalized
 # and routed.
