@@ -58,7 +58,8 @@ build/%/eco.stamp: build/%/route.odb build/%/trim.odb flow/eco.tcl flow/%/backen
 	$(call stamp,$(THREADS) $(ROUTE_THREADS) $(ALLOW_SLVT) $($*_ECO))
 
 build/%/eco.odb: build/%/eco.stamp
-	$(call run,env TIMING_ECO=$($*_ECO) $(call openroad,eco),eco)
+	$(call run,env TIMING_ECO=$($*_ECO) ECO_PASS=1 $(call openroad,eco),eco)
+	$(call run,env TIMING_ECO=$($*_ECO) ECO_PASS=2 $(call openroad,eco),eco_pass2)
 
 # Final database, netlist, parasitics and GDS
 build/%/final.stamp: build/%/eco.odb flow/finish.tcl flow/gds.py $(backend_tcl) $$(call flow_sdc,$$*) \

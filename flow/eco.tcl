@@ -6,12 +6,26 @@ set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 
-read_db $out_dir/trim.odb
+# Start from the trimmed clock tree, or from the first pass's result in the second pass
+# The second pass runs in a session of its own on the written database, because extraction drops the router's
+# patches from the wires in memory. A second pass in the first one's session left 17,821 M2 wires under their
+# minimum area.
+set pass $::env(ECO_PASS)
+if {$pass == 1} {
+  set database $out_dir/trim.odb
+  set spef $out_dir/route.spef
+} else {
+  set database $out_dir/eco.odb
+  set spef $out_dir/eco.spef
+}
+read_db $database
 set block [ord::get_db_block]
 
 # Pass the routed database on where the level takes no ECO
 if {!$::env(TIMING_ECO)} {
-  write_db $out_dir/eco.odb
+  if {$pass == 1} {
+    write_db $out_dir/eco.odb
+  }
   exit
 }
 
@@ -20,113 +34,108 @@ if {!$::env(TIMING_ECO)} {
 # clock arrivals when they are read. Read first, they took one of the placed tree and gave the rs_data inputs
 # 20 ps of hold that sign-off did not see. The trimmed cells keep their nets, so the routed parasitics still fit.
 foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/route.spef
+  read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/$design.flow.sdc
 set_wire_parasitics
 set_dont_use $dont_use_cells
 source flow/$design/backend.tcl
-report_corner_slack $reports/eco_before_timing.txt
-puts "eco: before\n[exec cat $reports/eco_before_timing.txt]"
+report_corner_slack $reports/eco_before_timing_$pass.txt
+puts "eco: pass $pass, before\n[exec cat $reports/eco_before_timing_$pass.txt]"
 
-# Note each cell's master and place
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $places
-}
-set before [cell_places]
-
-# Count the cells that the clock trim swapped as changed, so that their nets are routed again
-foreach name [split [string trim [exec cat $out_dir/trim.txt]] \n] {
-  if {$name ne ""} {
-    dict unset before $name
-  }
-}
-
-# Repair setup, then hold to the level's margin, and route the changes, twice while hold misses at the fast corner
+# Run the second pass only while hold misses at the fast corner
 # After one pass a scan path that had met the margin missed by 3.1 ps, once the buffers around it were legalized
 # and routed.
-protect_block_inputs
-for {set pass 1} {$pass <= 2} {incr pass} {
-  if {$pass > 1} {
-    set before [cell_places]
-  }
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -max_passes 10
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
-    puts "eco: hold repair stopped: $message"
-  }
+if {$pass > 1 && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0} {
+  puts "eco: hold meets after the first pass"
+  exit
+}
 
-  # Legalize the new and resized cells around the others held in place
-  # The regions are lifted as in the other stages. Kept as fences, they left 13 of 98 hold buffers without a site.
-  set held {}
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    } else {
-      lappend changed $inst
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Count the cells that the clock trim swapped as changed, so that their nets are routed again
+if {$pass == 1} {
+  foreach name [split [string trim [exec cat $out_dir/trim.txt]] \n] {
+    if {$name ne ""} {
+      dict unset before $name
     }
-  }
-  legalize
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $held {
-    if {[$inst getLocation] ne [lindex [dict get $before [$inst getName]] 1]} {
-      lappend changed $inst
-    }
-  }
-
-  # Take the wires off every net on a changed cell, so that the router joins its pins again
-  set nets [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [llength $changed] cells changed, [dict size $nets] nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-  # Route the changed nets in detail
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  set_thread_count $::env(THREADS)
-
-  # Fill the rows again
-  filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
-  global_connect
-  check_placement -verbose
-
-  # Time the extracted layout after the change
-  extract_corners $out_dir/eco.spef
-  report_corner_slack $reports/eco_timing.txt
-  puts "eco: after pass $pass\n[exec cat $reports/eco_timing.txt]"
-  if {[sta::worst_slack_scene [sta::find_scene fast] min] >= 0} {
-    break
   }
 }
+
+# Repair setup, then hold to the level's margin
+remove_fillers
+global_route -start_incremental
+protect_block_inputs
+repair_timing -setup -repair_tns 100 -max_passes 10
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+
+# Legalize the new and resized cells around the others held in place
+# The regions are lifted as in the other stages. Kept as fences, they left 13 of 98 hold buffers without a site.
+set held {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+legalize
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $held {
+  if {[$inst getLocation] ne [lindex [dict get $before [$inst getName]] 1]} {
+    lappend changed $inst
+  }
+}
+
+# Take the wires off every net on a changed cell, so that the router joins its pins again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Route the changed nets in detail
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set_thread_count $::env(THREADS)
+
+# Fill the rows again
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement -verbose
 write_db $out_dir/eco.odb
+
+# Time the extracted layout after the change
+extract_corners $out_dir/eco.spef
+report_corner_slack $reports/eco_timing.txt
 report_clock_plan $reports/eco_clock.txt [get_name [lindex [all_clocks] 0]]
 set violations 0
 if {[file exists $reports/eco_drc.rpt]} {
   set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/eco_drc.rpt]]]
 }
-puts "eco: $violations routing violations\n[exec cat $reports/eco_timing.txt $reports/eco_clock.txt]"
+puts "eco: pass $pass, $violations routing violations\n[exec cat $reports/eco_timing.txt $reports/eco_clock.txt]"
