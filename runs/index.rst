@@ -84,6 +84,16 @@ top tenth detailed route        veena_crg  a6fd5cf  route, GDS        +1.5      
 top sign-off, tenth route       veena_crg  a6fd5cf  sign-off          +1.5      0           -9.6       0         66        7,419
 top ECO on tenth route          veena_crg  a6fd5cf  ECO               +1.7      0           -3.1       n/a       0 router  not read
 top sign-off after ECO          veena_crg  7d2e888  sign-off          +1.7      0           -3.1       0         66        7,447
+top nineteenth placement        veena_crg  189a610  placement         -61.5     -706.3      33.4       n/a       n/a       not read
+top eighteenth clock tree       veena_crg  189a610  clock tree        +2.5      0           -0.0       n/a       n/a       not read
+top twelfth global route        veena_crg  189a610  global route      -20.9     -311.4      -38.4      0         n/a       not read
+top ECO, trim with removals     veena_crg  d20fe4b  ECO, stopped      -75.6     -1,322.1    -0.7       n/a       0 router  not read
+top ECO, trim in its session    veena_crg  36bbf53  ECO               -51.5     -698.4      +3.5       n/a       0 router  not read
+top clock trim and ECO          veena_crg  2b33933  ECO               +1.5      0           -0.2       n/a       0 router  not read
+top sign-off, trim of 2b33933   veena_crg  2b33933  sign-off          +1.5      0           +0.7       0         not read  7,440
+top trim and two-pass ECO       veena_crg  27dff98  ECO               +1.6      0           -3.0       n/a       0 router  not read
+top sign-off, two-pass ECO      veena_crg  27dff98  sign-off          +1.6      0           -3.0       0         66        7,439
+make signoff, new clone         both       36bbf53  route, stopped    n/a       n/a         n/a        n/a       n/a       not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -99,5 +109,6 @@ Records:
 - runs/top-clock-tree.rst also holds the lighter trunk of ffb0521 that brought the tree to about 333 ps, and the delayed taps moved beside the repeaters (e83fde7).
 - runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, the detailed routings, the first routed top, the far banks' spread, the first clean routing and the ECO that stopped on it, the router's stop on an unchanged database, and the tenth routing with the port buffers at their pins, its ECO, sign-off run and scripts.
 - runs/top-signoff.rst: the first and second sign-off runs of the routed top and the project's own scripts on them.
+- runs/top-clock-trim.rst: where the tenth routing's tree went late (the far trunk off M6), the grid with fewer SRAM stacks that did not help, the clock trim before the ECO and its three forms, the ECO's second pass in a session of its own, and the sign-off run and scripts on the result.
 
 runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's at commit 405311d and the top's at 7d2e888 (the routed top of a6fd5cf after its ECO). The record check compares later runs with them.

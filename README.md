@@ -4,9 +4,9 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after routing](doc/images/veena_crg_routed.png)
 
-The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean and repaired by its timing ECO, with its GDS and views (the flow of a6fd5cf with the top's ECO switched on at 7d2e888). Its sign-off run gives SIGNOFF OPEN, with everything that fails in the pending list. 26 checks pass, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.7 ps (runs/top-routing.rst, tenth routing). What it still misses is hold by 3.1 ps on one scan path at the fast corner, the clock limits (insertion 365.2 ps against 350 ps, two macro pins 26.2 and 26.4 ps from plan), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean (the flow of a6fd5cf up to routing), and its clock trim and timing ECO of commit 27dff98 ran on that database, followed by its final stage and GDS. Its sign-off run gives SIGNOFF OPEN, with everything that fails in the pending list. 27 checks pass, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.6 ps (runs/top-clock-trim.rst). What it still misses is hold by 3.0 ps on one scan path at the fast corner, the clock insertion limit (365.2 ps against 350 ps), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Every macro clock pin is now within its plan. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
 
-The picture is the routed top of commit a6fd5cf after its ECO, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
+The picture is the routed top of commit a6fd5cf after the clock trim and ECO of 27dff98, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
 
 ## Targets and results
 
@@ -30,29 +30,29 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Top setup at placement, SS | no worse than -50 ps | -27.0 ps (ideal clocks, estimate; +5.1 ps after the clock tree's repair) | `make place LEVEL=veena_crg`, place_timing.txt | 973475f |
 | Top floorplan and scan targets | scripts/check_floorplan.tcl | 27 of 27 pass, chains at most 665 flops | `make check-floorplan LEVEL=veena_crg` | 4af21a0 |
 | Top scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains on the routed netlist, pass; four-state pass | `scripts/scan_shift.sh`, `scripts/four_state.sh` | a6fd5cf (routed top after ECO) |
-| Top clock insertion / skew at SS | 350 ps / 80 ps | 365.2 ps max, 331.6 ps mean / 64.4 ps, measured flat over 9,968 registers (FF: 237.4 / 56.5 ps), **insertion misses** | `make clock-report` | a6fd5cf (routed top after ECO) |
-| Top macro and lane clock pins | within 25 ps of plan | 26.2 ps at SS (bank 2's 256x34), 26.4 ps at FF (bank 3's 256x64), 18 pins, **misses** | same | same |
+| Top clock insertion / skew at SS | 350 ps / 80 ps | 365.2 ps max, 339.0 ps mean / 53.4 ps, measured flat over 9,968 registers (FF: 237.3 / 53.6 ps), **insertion misses** | `make clock-report` | 27dff98 (routed top of a6fd5cf after trim and ECO) |
+| Top macro and lane clock pins | within 25 ps of plan | 21.9 ps at SS (lane 1's context macro), 22.7 ps at FF, 18 pins, passes | same | same |
 | Top global routing | no overflow | 0 overflow, 489,150 um; setup -5.2 ps at SS and hold -5.7 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` | a6fd5cf |
-| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +1.7 ps; flat timing +1.7 ps | `signoff run signoff/veena_crg.toml --record` (whole run, SIGNOFF OPEN), `make flat-timing` | 7d2e888 (routed top of a6fd5cf after ECO) |
-| Top hold at FF | slack at least 0 | -3.1 ps, 1 endpoint (a scan path into the reduced input's beat register), the same in flat timing; -9.6 ps on 8 endpoints before the ECO | same | same |
-| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations; 66 DRC markers of M4.W.3 inside lane 2, on 103 of 512 windows, where the check leaves out the lane's context macro pins | same | same |
+| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +1.6 ps; flat timing +1.6 ps | `signoff run signoff/veena_crg.toml` (whole run, SIGNOFF OPEN), `make flat-timing` | 27dff98 (routed top of a6fd5cf after trim and ECO) |
+| Top hold at FF | slack at least 0 | -3.0 ps, 1 endpoint (a scan path into the reduced input's beat register), the same in flat timing; -9.6 ps on 8 endpoints before the ECO | same | same |
+| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; 66 DRC markers of M4.W.3 inside lane 2, on 103 of 512 windows, where the check leaves out the lane's context macro pins | same | same |
 | Top static IR drop | 2.5% | 1.16% VDD, 1.08% VSS | same | same |
 | Top LVS | clean | pass (0 shorts, 0 opens) | same | same |
-| Hold buffers and SLVT share (block) | under 10% / at most 25% | 3.15% (lane 4.20%, top 2.36%) / 0% | `make cell-budgets` on both routed levels | same |
+| Hold buffers and SLVT share (block) | under 10% / at most 25% | 3.09% (lane 4.20%, top 2.25%) / 0% | `make cell-budgets` on both routed levels | same |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off, the top's floorplan, placement, scan chains and their shift, its setup and slews, its clean routing with GDS and views, and its rtl, equivalence, LVS, drop and clock checks.
 
 Open:
-- Hold at the fast corner misses by 3.1 ps on one scan path (`sweep_address[2]_reg` into the reduced input's beat register). The timing ECO (`flow/eco.tcl`) took hold from -9.6 ps on 8 endpoints to this, with 337 hold buffers. Setup and slew now pass, after the port buffers were put at their pins and slews repaired to 80% of the limit.
-- The clock tree misses its limits on the routed top of a6fd5cf: insertion 365.2 ps at SS against 350 ps, and bank 2's 256x34 pin 26.2 ps early at SS and bank 3's 256x64 pin 26.4 ps late at FF against 25 ps. The tree already came out later at its own stage (352.3 ps) than on 642b5c1 (343.2 ps), and routing widened it. The likely cause is the 724 hold buffers that the 8 ps margin adds after global routing, but it was not examined, and no run with the 5 ps margin and the new port buffers has been made.
+- Hold at the fast corner misses by 3.0 ps on one scan path (`sweep_address[2]_reg` into the reduced input's beat register). Both passes of the timing ECO (`flow/eco.tcl`) counted it repaired before routing, and neither left a buffer on it. The cause was not found.
+- The clock insertion is 365.2 ps at SS against 350 ps. The latest registers are below the far trunk, whose wire global routing leads round the far banks on M4 and M2 (34.1 ps extracted where the tree stage estimated 16.5 ps), and their taps have no delay cell that the clock trim may swap. A grid with a quarter of the SRAM stacks did not keep that wire on M6 (runs/top-clock-trim.rst). What holds it off M6 was not found.
 - The top's detailed router stops with `DRT-1231` when it runs again on the routed database of 642b5c1, even with nothing changed. On the database of a6fd5cf the ECO routed without it. The cause was not found (runs/top-routing.rst).
 - 66 DRC markers of M4.W.3 lie inside lane 2. They are the M4 pads of the lane's supply stacks on its context macro's 96 nm supply pins, which the top's check does not draw, while it draws the pins of the top's own macros. The lane's own run draws them and passes drc, and stands in.
 - Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels.
 - Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. Entry 6 would have to be read at the edge that writes it, which needs 16 waiting records and a write, and the credit rule never allows that. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The mutation check was run again on both levels on the current synthesized netlists, with the same survivors.
 - By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`. They stay in the frozen RTL, and no simulation beyond the mutation check has shown it.
-- The top of a6fd5cf was built by make from synthesis to routing in a new build folder. Its ECO ran outside make, with the flow's own eco.tcl and settings on that routed database, and its result went to the final stage in place of make's run of the ECO. `make signoff` has not been run end to end.
+- The top of a6fd5cf was built by make from synthesis to routing in a new build folder. The clock trim and ECO of 27dff98 ran outside make, with the flow's own scripts and settings on that routed database, and their result went to the final stage in place of make's runs. A `make signoff` in a new clone rebuilt the lane and the top's placement and clock tree with the same figures and was stopped in the top's detailed routing. `make signoff` has not been run end to end.
 - The SRAM pin band in the top's grid was added against a routing fault whose cause turned out to be elsewhere, and no routing without it has been run.
 
 ## Using the repository
@@ -73,7 +73,8 @@ Other targets:
 | `make place-top` | the lane's abstract and timing views, then the top through placement |
 | `make lane-backend` | the lane's clock tree, routing, GDS and routed views |
 | `make block-views LEVEL=veena_crg` | the top's abstract (blocked over the L, the notch free) and its SS, TT and FF timing models, after its GDS |
-| `make eco LEVEL=...` | the timing ECO on a level's routed database (passed on unchanged where the level takes none) |
+| `make trim LEVEL=...` | the clock trim of the delay cells in front of the macro and lane clock pins, on a level's routed database |
+| `make eco LEVEL=...` | the timing ECO after the trim, in two passes (both passed on unchanged where the level takes none) |
 | `make four-state`, `make scan-shift` | the Icarus reset simulation and the scan shift through every chain |
 | `make reports` | flat timing, the clock report, the cell budgets and the port buffer check |
 | `make signoff` | every level to GDS, `signoff run` on the lane and the top, then the project's own scripts; it takes hours and runs outside CI |
