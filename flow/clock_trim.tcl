@@ -6,7 +6,6 @@ set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 
 read_db $out_dir/route.odb
-set block [ord::get_db_block]
 
 # Pass the routed database on where the level takes no ECO
 if {!$::env(TIMING_ECO)} {
@@ -44,8 +43,9 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach pair [macro_clock_pins] {
     lassign $pair inst pin
     set master [[$inst getMaster] getName]
-    set errors [dict map {corner view} {slow SS fast FF} {
-      expr {[pin_arrival $pin $clock $corner] - [dict get $means $corner] + [internal_latency $master $view]}}]
+    set plans [dict map {corner view} {slow SS fast FF} {
+      expr {[dict get $means $corner] - [internal_latency $master $view]}}]
+    set errors [dict map {corner plan} $plans {expr {[pin_arrival $pin $clock $corner] - $plan}}]
     set error [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
     if {$error <= 5.0} {
       continue
@@ -76,10 +76,9 @@ for {set round 1} {$round <= 2} {incr round} {
         if {$other eq [$current getName]} {
           continue
         }
-        set before_swap [dict map {corner value} $errors {pin_arrival $pin $clock $corner}]
         $cell swapMaster [[ord::get_db] findMaster $other]
-        set after [tcl::mathfunc::max {*}[lmap corner {slow fast} {
-          expr {abs([dict get $errors $corner] + [pin_arrival $pin $clock $corner] - [dict get $before_swap $corner])}}]]
+        set after [tcl::mathfunc::max {*}[lmap {corner plan} $plans {
+          expr {abs([pin_arrival $pin $clock $corner] - $plan)}}]]
         $cell swapMaster $current
         if {$after < $best_error} {
           set best [list $cell $other]
