@@ -213,6 +213,23 @@ proc distance {from to} {
   return [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Return the length in um of an x-first leg between two points that runs over any of some boxes
+proc over_macros {from to boxes} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length 0
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$y0 >= $y_min && $y0 <= $y_max} {
+      incr length [expr {max(0, min($x_max, max($x0, $x1)) - max($x_min, min($x0, $x1)))}]
+    }
+    if {$x1 >= $x_min && $x1 <= $x_max} {
+      incr length [expr {max(0, min($y_max, max($y0, $y1)) - max($y_min, min($y0, $y1)))}]
+    }
+  }
+  return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 # Return the largest magnitude among the corners' errors
 proc largest_error {errors} {
   return [tcl::mathfunc::max {*}[lmap value [dict values $errors] {expr {abs($value)}}]]
@@ -322,6 +339,16 @@ dict for {clock root} $roots {
   }
 
   # Join each tap to the nearest trunk buffer, nearest taps first, x first, with a repeater every 100 um
+  # A leg's um over a macro count three times. The banks' supply stacks and pin wiring leave little of M6 above
+  # them, and global routing took a leg laid across three far banks round them on M4 and M2, 18 ps later than
+  # its estimate.
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set order {}
   for {set index 0} {$index < $count} {incr index} {
     lappend order [list $index [distance [$entry getLocation] [lindex $centres $index]]]
@@ -346,7 +373,10 @@ dict for {clock root} $roots {
     }
     lappend tree_roots ${clock}_tap$index
     dict lappend taps $clock $tap
-    set nearest [lsort -real -index 1 [lmap node $nodes {list $node [distance [lindex $node 0] $centre]}]]
+    set nearest [lsort -real -index 1 [lmap node $nodes {
+      set point [lindex $node 0]
+      list $node [expr {[distance $point $centre] + 2.0 * [over_macros $point $centre $macro_boxes]}]
+    }]]
     lassign [lindex $nearest 0 0] from net
     lassign $from x0 y0
     lassign $centre x1 y1
@@ -719,6 +749,7 @@ set references [balance_taps $taps]
 
 # Take the delayed taps off each repeater onto a buffer beside it
 # The latest taps carry no delay cells and every other tap is balanced to them, so each repeater keeps only those.
+# A repeater whose taps are all delayed keeps them, since it then drives nothing else.
 # The new buffer shares the repeater's input, so the delayed taps lose nothing, and the macros hang on its net.
 # With every tap on it the far repeater drove 12 loads and 42 fF and took 75 ps at the slow corner.
 dict for {clock nodes} $trunk_nodes {
@@ -726,13 +757,12 @@ dict for {clock nodes} $trunk_nodes {
   foreach node [lrange $nodes 1 end] {
     lassign $node point net
     set driver [[$net getFirstOutput] getInst]
-    set delayed {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match *_delay_buffer* [[$iterm getInst] getName]]} {
-        lappend delayed $iterm
-      }
-    }
-    if {![string match ${clock}_trunk* [$driver getName]] || ![llength $delayed]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set delayed [lmap iterm $loads {
+      expr {[string match *_delay_buffer* [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
+    if {![string match ${clock}_trunk* [$driver getName]] || ![llength $delayed]
+        || [llength $delayed] == [llength $loads]} {
       lappend kept $node
       continue
     }
