@@ -54,6 +54,7 @@ for {set round 1} {$round <= 2} {incr round} {
     # Collect the chain's delay cells from the pin back to the trunk
     set cells {}
     set net [[sta::sta_to_db_pin $pin] getNet]
+    set pin_driver [[$net getFirstOutput] getInst]
     while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
       set driver [[$net getFirstOutput] getInst]
       if {[regexp {_delay_buffer[0-9]+$} [$driver getName]] && [[$driver getMaster] getName] in $delay_masters
@@ -65,6 +66,14 @@ for {set round 1} {$round <= 2} {incr round} {
         break
       }
       set net [$input getNet]
+    }
+
+    # Swap the driver at the pin of a chain without delay cells, where the pin is early
+    # A new delay cell would need nets that the extracted wires do not cover. The driver's own nets stay as they
+    # are, and only its edge at the pin gets slower.
+    if {![llength $cells] && [dict get $errors slow] < 0 && [regexp {_buffer[0-9]+$} [$pin_driver getName]]
+        && [llength [[[$pin_driver findITerm A] getNet] getITerms]] == 2} {
+      lappend cells $pin_driver
     }
 
     # Time each swap at the pin itself, so that the next stages' slews count
