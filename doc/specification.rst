@@ -580,13 +580,13 @@ Clock plan
 
 The clock enters at the middle of the west edge and passes through the gap between lane 1 and lane 2. The top builds one tree from it, with a trunk along the inner corner of the L and strong buffers (``BUFx12f`` class). The farthest bank is about 340 um from the clock pin (about 280 um east and 55 um south). At about 0.85 ps/um a ``BUFx4`` trunk spends near 290 ps on that distance alone, and the estimate at the far-bank leaves is near 430 ps, beyond the 350 ps insertion limit. The trunk is therefore built from stronger buffers on M7.
 
-The tree is built as follows. A port buffer stands at the pin in the rows of the gap, and its net is a clock net, so that the placer holds it there. An entry buffer stands on the first rows east of bank 1's 256x64 macro. The registers are grouped around 12 taps by their places, and each tap is joined to the nearest trunk buffer with a repeater every 100 um (``BUFx16f``). The entry buffer drives the trunk's wires and one local buffer, and each tap less than 100 um from the entry starts from a buffer of its own on that local buffer. Taps near a repeater join the repeater's net directly, so that the far taps see no extra stage at each node. The clock gates of each group get a tap of their own beside the registers' tap, which drives the gates directly, and a gate of more than 48 registers is split by place. The tree builder makes the trees below the register taps and the gates, and delay buffers in front of each tap then bring every tap's registers to the latest tap's mean. After the delay buffers are legalized the late taps' chains are trimmed and the early ones lengthened once more. The macros and lanes are hung last: a driver at each clock pin, fed by a buffer at a trunk node, joins the latest trunk net that still leaves room for its plan, and delay cells bring it to plan at both corners, trimmed again after legalization. Clock nets that drive no register are routed on M6 and M7, which have about 12 ohm/um against 19 on M5.
+The tree is built as follows. A port buffer stands at the pin in the rows of the gap, and its net is a clock net, so that the placer holds it there. An entry buffer stands on the first rows east of bank 1's 256x64 macro. The registers are grouped around 12 taps by their places, and each tap is joined to the nearest trunk buffer with a repeater every 100 um (``BUFx16f``). The leg to a tap runs east or west first, and a um of leg over a macro counts as three when the nearest buffer is chosen, because the banks' supply stacks and pin wiring leave little of M6 above them. The far taps therefore leave the trunk on the open rows north of the far leg's banks rather than across them. The entry buffer drives the trunk's wires and one local buffer, and each tap less than 100 um from the entry starts from a buffer of its own on that local buffer. Taps near a repeater join the repeater's net directly, so that the far taps see no extra stage at each node. The clock gates of each group get a tap of their own beside the registers' tap, which drives the gates directly, and a gate of more than 48 registers is split by place. The tree builder makes the trees below the register taps and the gates, and delay buffers in front of each tap then bring every tap's registers to the latest tap's mean. After the delay buffers are legalized the late taps' chains are trimmed and the early ones lengthened once more. The macros and lanes are hung last: a driver at each clock pin, fed by a buffer at a trunk node, joins the latest trunk net that still leaves room for its plan, and delay cells bring it to plan at both corners, trimmed again after legalization. Clock nets that drive no register are routed on M6 and M7, which have about 12 ohm/um against 19 on M5.
 
 Each sink gets a planned arrival. Registers are planned at 290 ps at the slow corner. With the 80 ps skew spread evenly about the plan the latest register lands at 330 ps, 20 ps under the 350 ps limit, and up to 60 ps of the spread may fall late.
 
 A macro's clock pin is planned at the register arrival less its shape's internal latency at that corner, from the shape's view. Moving the pin early by that latency puts the array's internal clock on the register arrival, so macro paths see the clock that flop-to-flop paths see, and hold between a macro and its neighbouring flops is not biased by the macro's shape. A lane's clock pin is planned at the register arrival less the lane's own insertion delay from its timing view at that corner, and inside the lane the same rule holds for its context macro. The far banks and the lanes are tied to the register tree after it is built, and their pins are moved to plan with delay buffers on their leaf nets.
 
-Detailed routing moves arrivals by up to 30 ps from the tree stage's estimates. A clock trim on the routed database therefore times the chain of delay cells in front of each macro's and each lane's clock pin again with the extracted wires, before the timing ECO. Where a pin is more than 5 ps off its plan at either corner, one cell of its chain is swapped for another delay cell if that brings the pin at least 2 ps nearer at both corners, in two rounds at most. Each swap is timed at the pin itself. Only cells whose input net has no other load are swapped, because the nets on a changed cell are routed again, and no trunk net may be. A macro hung on the far trunk without a delay cell keeps its routed arrival, and so do the register taps, which stay as the tree stage balanced them. The ECO reads the trimmed database in a session of its own, so that the port budgets take their reference register from the trimmed tree.
+Detailed routing moves arrivals by up to 30 ps from the tree stage's estimates. A clock trim on the routed database therefore times the chain of delay cells in front of each macro's and each lane's clock pin again with the extracted wires, before the timing ECO. Where a pin is more than 5 ps off its plan at either corner, one cell of its chain is swapped for another delay cell if that brings the pin at least 2 ps nearer at both corners, in two rounds at most. Each swap is timed at the pin itself. Only cells whose input net has no other load are swapped, because the nets on a changed cell are routed again, and no trunk net may be. Where an early pin's chain has no delay cell, the driver at the pin is swapped for a delay cell instead, which keeps every net as routed. The register taps keep their routed arrivals, as the tree stage balanced them. The ECO reads the trimmed database in a session of its own, so that the port budgets take their reference register from the trimmed tree.
 
 .. list-table::
    :header-rows: 1

@@ -94,6 +94,12 @@ top sign-off, trim of 2b33933   veena_crg  2b33933  sign-off          +1.5      
 top trim and two-pass ECO       veena_crg  27dff98  ECO               +1.6      0           -3.0       n/a       0 router  not read
 top sign-off, two-pass ECO      veena_crg  27dff98  sign-off          +1.6      0           -3.0       0         66        7,439
 make signoff, new clone         both       36bbf53  route, stopped    n/a       n/a         n/a        n/a       n/a       not read
+top trunk legs, clock tree      veena_crg  3804716  clock tree        +3.9      0           -5.6       n/a       n/a       not read
+top trunk legs, global route    veena_crg  3804716  global route      -38.7     -406.0      -1.7       0         n/a       not read
+make signoff, lane sign-off     crg_lane   653782c  sign-off          +28.0     0           10.9       0         0         1,402
+make signoff, top routed        veena_crg  3804716  route             -7.1      -7.3        -3.8       0         0 router  not read
+make signoff, top ECO           veena_crg  653782c  ECO, stopped      n/a       n/a         n/a        n/a       DRT-1231  not read
+top routed, no ECO, sign-off    veena_crg  3804716  sign-off          -7.1      -7.1        -3.8       0         66        7,368
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -110,5 +116,6 @@ Records:
 - runs/top-routing.rst: where the top's global routing overflowed and why, the shortened wires that removed it, the detailed routings, the first routed top, the far banks' spread, the first clean routing and the ECO that stopped on it, the router's stop on an unchanged database, and the tenth routing with the port buffers at their pins, its ECO, sign-off run and scripts.
 - runs/top-signoff.rst: the first and second sign-off runs of the routed top and the project's own scripts on them.
 - runs/top-clock-trim.rst: where the tenth routing's tree went late (the far trunk off M6), the grid with fewer SRAM stacks that did not help, the clock trim before the ECO and its three forms, the ECO's second pass in a session of its own, and the sign-off run and scripts on the result.
+- runs/top-far-trunk.rst: the far taps' trunk legs kept off the banks, the clock trim's swap of a chain's driver, the ``make signoff`` run in a new clone whose ECO stopped on DRT-1231, and the routed top without its ECO through sign-off.
 
 runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's at commit 405311d and the top's at 7d2e888 (the routed top of a6fd5cf after its ECO). The record check compares later runs with them.

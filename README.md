@@ -4,7 +4,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after routing](doc/images/veena_crg_routed.png)
 
-The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean (the flow of a6fd5cf up to routing), and its clock trim and timing ECO of commit 27dff98 ran on that database, followed by its final stage and GDS. Its sign-off run gives SIGNOFF OPEN, with everything that fails in the pending list. 27 checks pass, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.6 ps (runs/top-clock-trim.rst). What it still misses is hold by 3.0 ps on one scan path at the fast corner, the clock insertion limit (365.2 ps against 350 ps), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Every macro clock pin is now within its plan. Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
+The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean (the flow of a6fd5cf up to routing), and its clock trim and timing ECO of commit 27dff98 ran on that database, followed by its final stage and GDS. Its sign-off run gives SIGNOFF OPEN, with everything that fails in the pending list. 27 checks pass, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.6 ps (runs/top-clock-trim.rst). What it still misses is hold by 3.0 ps on one scan path at the fast corner, the clock insertion limit (365.2 ps against 350 ps), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Every macro clock pin is within its plan on it. A `make signoff` from a new clone at commit 653782c, with the far trunk kept off the banks (commit 3804716), signed off the lane again (SIGNOFF PASS) and routed the top to no violation, where the flat clock report measures 349.8 ps of insertion and 73.3 ps of skew. Its timing ECO then stopped in the router on DRT-1231, so that build has no top result from make (runs/top-far-trunk.rst). Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
 
 The picture is the routed top of commit a6fd5cf after the clock trim and ECO of 27dff98, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
 
@@ -32,6 +32,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Top scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains on the routed netlist, pass; four-state pass | `scripts/scan_shift.sh`, `scripts/four_state.sh` | a6fd5cf (routed top after ECO) |
 | Top clock insertion / skew at SS | 350 ps / 80 ps | 365.2 ps max, 339.0 ps mean / 53.4 ps, measured flat over 9,968 registers (FF: 237.3 / 53.6 ps), **insertion misses** | `make clock-report` | 27dff98 (routed top of a6fd5cf after trim and ECO) |
 | Top macro and lane clock pins | within 25 ps of plan | 21.9 ps at SS (lane 1's context macro), 22.7 ps at FF, 18 pins, passes | same | same |
+| Top clock insertion / skew at SS, new tree | 350 ps / 80 ps | 349.8 ps max, 316.1 ps mean / 73.3 ps, flat; two 256x34 pins 28.8 and 25.1 ps early at SS without the clock trim, **pins miss** | `make clock-report` on the routed top without trim or ECO | 3804716 |
 | Top global routing | no overflow | 0 overflow, 489,150 um; setup -5.2 ps at SS and hold -5.7 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` | a6fd5cf |
 | Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +1.6 ps; flat timing +1.6 ps | `signoff run signoff/veena_crg.toml` (whole run, SIGNOFF OPEN), `make flat-timing` | 27dff98 (routed top of a6fd5cf after trim and ECO) |
 | Top hold at FF | slack at least 0 | -3.0 ps, 1 endpoint (a scan path into the reduced input's beat register), the same in flat timing; -9.6 ps on 8 endpoints before the ECO | same | same |
@@ -46,13 +47,13 @@ Closed: the specification, interface and review table (doc/), the reference mode
 
 Open:
 - Hold at the fast corner misses by 3.0 ps on one scan path (`sweep_address[2]_reg` into the reduced input's beat register). Both passes of the timing ECO (`flow/eco.tcl`) counted it repaired before routing, and neither left a buffer on it. The cause was not found.
-- The clock insertion is 365.2 ps at SS against 350 ps. The latest registers are below the far trunk, whose wire global routing leads round the far banks on M4 and M2 (34.1 ps extracted where the tree stage estimated 16.5 ps), and their taps have no delay cell that the clock trim may swap. A grid with a quarter of the SRAM stacks did not keep that wire on M6 (runs/top-clock-trim.rst). What holds it off M6 was not found.
-- The top's detailed router stops with `DRT-1231` when it runs again on the routed database of 642b5c1, even with nothing changed. On the database of a6fd5cf the ECO routed without it. The cause was not found (runs/top-routing.rst).
+- The clock insertion is 365.2 ps at SS against 350 ps on the best routed top. The far trunk's leg ran across the far banks, and global routing led it round them on M4 and M2 (runs/top-clock-trim.rst). Commit 3804716 keeps the trunk's legs off the macros, and its routed tree meets the insertion and skew limits (349.8 ps and 73.3 ps, flat), with bank 0's verdict rows now the latest registers, 0.2 ps inside the limit. Its two 256x34 pins that the routing left early are moved by the clock trim of commit 653782c only in its prediction, because the ECO that routes the trim stops (next item).
+- The top's detailed router stops with `DRT-1231` (a pin without an access point) when it runs again on a routed database: on that of 642b5c1 even with nothing changed, and in the first ECO pass on the routed top of 3804716, on a register that the ECO neither moved nor changed. It repeats with the previous trim, with `pin_access` run again, and with `-min_access_points 2` (on another pin). On the database of a6fd5cf the ECO routed without it. The cause was not found (runs/top-routing.rst, runs/top-far-trunk.rst).
 - 66 DRC markers of M4.W.3 lie inside lane 2. They are the M4 pads of the lane's supply stacks on its context macro's 96 nm supply pins, which the top's check does not draw, while it draws the pins of the top's own macros. The lane's own run draws them and passes drc, and stands in.
 - Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels.
 - Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. Entry 6 would have to be read at the edge that writes it, which needs 16 waiting records and a write, and the credit rule never allows that. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The mutation check was run again on both levels on the current synthesized netlists, with the same survivors.
 - By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`. They stay in the frozen RTL, and no simulation beyond the mutation check has shown it.
-- The top of a6fd5cf was built by make from synthesis to routing in a new build folder. The clock trim and ECO of 27dff98 ran outside make, with the flow's own scripts and settings on that routed database, and their result went to the final stage in place of make's runs. A `make signoff` in a new clone rebuilt the lane and the top's placement and clock tree with the same figures and was stopped in the top's detailed routing. `make signoff` has not been run end to end.
+- `make signoff` ran from a new clone at commit 653782c (the lane's stages and the top's placement taken unchanged from the same build folder, where make had built them from a clean checkout). The lane signed off again, and the top stopped in its ECO, so the sign-off run and scripts that followed read no top result. The routed top without its ECO went through the final stage and sign-off outside make: SIGNOFF FAIL with 25 checks passed, setup -7.1 ps, hold -3.8 ps and three slews of the `test_mode` tree over the limit, which the ECO would repair or does not cover. The best top result is therefore still the tenth routing's, whose trim and ECO ran outside make.
 - The SRAM pin band in the top's grid was added against a routing fault whose cause turned out to be elsewhere, and no routing without it has been run.
 
 ## Using the repository
