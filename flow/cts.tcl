@@ -339,9 +339,9 @@ dict for {clock root} $roots {
   }
 
   # Join each tap to the nearest trunk buffer, nearest taps first, x first, with a repeater every 100 um
-  # A leg's um over a macro count three times. The banks' supply stacks and pin wiring leave little of M6 above
-  # them, and global routing took a leg laid across three far banks round them on M4 and M2, 18 ps later than
-  # its estimate.
+  # Each um of a leg over a macro counts three times. The banks' supply stacks and pin wiring leave little of M6
+  # above them, and global routing took a leg laid across three far banks round them on M4 and M2, 18 ps later
+  # than its estimate.
   set macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
