@@ -8,7 +8,7 @@ The fix
 
 Commit 3804716 chooses each tap's trunk node by the length of its x-first leg, with every um over a macro counted three times (``flow/cts.tcl``). The far taps now leave the trunk at a repeater on the open rows north of the far leg's banks, at (209.7, 76.7), and a second repeater stands in the channel between bank 4's two macros at (276.1, 44.3). Before, the far repeater had been legalized out of bank 4's 256x64 macro to (271.8, 32.9). The same commit stops the tree stage from giving a repeater a buffer of its own when all its taps carry delay cells, since the repeater was then left driving nothing.
 
-Both trees were built on the same placed database (the tenth routing's, rebuilt unchanged) and routed globally with the flow's settings. The figures are the flow's estimates at SS before any repair, and the far trunk's guides are the global router's:
+Both trees were built on the same placed database (the tenth routing's, rebuilt unchanged) and routed globally with the flow's settings. The figures are the flow's estimates before any repair, at SS except for hold, and the far trunk's guides are the global router's:
 
 =======================================  ==================  ==================
 Figure                                   Tenth routing       Commit 3804716
