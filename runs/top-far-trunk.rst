@@ -95,3 +95,5 @@ wire length, top (um)               409,407            402,340
 ==================================  =================  ====================
 
 The two databases are not alike: the first has the trim and the ECO and misses the clock limit, the second meets the clock limit and has neither. The tenth routing's database stays the top's best signed-off result, and the tree of commit 3804716 needs an ECO that its router can finish. The scan shift and four-state simulations were not run on this netlist.
+
+A trial of the ECO that takes the wires off every signal net after its repair and routes the whole block again (global and detailed routing, as the route stage does, with 6 router threads) was started outside make on the trimmed database of commit 653782c. Its detailed routing had passed its third iteration without a stop (41,408, 14,319 and 13,140 violations, close to the route stage's 40,407 and 14,045) when this record was written, and its result was not read.
