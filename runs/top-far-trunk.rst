@@ -96,4 +96,13 @@ wire length, top (um)               409,407            402,340
 
 The two databases are not alike: the first has the trim and the ECO and misses the clock limit, the second meets the clock limit and has neither. The tenth routing's database stays the top's best signed-off result, and the tree of commit 3804716 needs an ECO that its router can finish. The scan shift and four-state simulations were not run on this netlist.
 
-A trial of the ECO that takes the wires off every signal net after its repair and routes the whole block again (global and detailed routing, as the route stage does, with 6 router threads) was started outside make on the trimmed database of commit 653782c. Its detailed routing had passed its third iteration without a stop (41,408, 14,319 and 13,140 violations, close to the route stage's 40,407 and 14,045) when this record was written, and its result was not read.
+A trial of the ECO that takes the wires off every signal net after its repair and routes the whole block again (global and detailed routing, as the route stage does, with 6 router threads) was run outside make on the trimmed database of commit 653782c. Its script is the flow's ``flow/eco.tcl`` with the wire removal extended to every signal net, followed by ``pin_access`` and a full ``global_route`` with the route stage's layers. Its detailed routing took about 90 minutes and ended with no violation (41,408, 14,319 and 13,140 violations after the first three iterations, close to the route stage's 40,407, 14,045 and 13,026), and its own report with the flow's extraction reads::
+
+    eco: pass 1, 0 routing violations
+    slow: setup worst 0.8 ps, total 0.0 ps; hold worst 26.8 ps, total 0.0 ps
+    fast: setup worst 249.1 ps, total 0.0 ps; hold worst 1.1 ps, total 0.0 ps
+    slow: 6772 registers, insertion min 277.7 mean 314.3 max 345.6, skew 67.9
+    fast: 6772 registers, insertion min 169.7 mean 186.9 max 205.0, skew 35.3
+    largest macro pin error 15.2 ps
+
+These are the flow's figures, not sign-off's. The database went to the final stage and a sign-off run outside make as this record was written, and their result was not read. The whole-block routing is not yet part of ``flow/eco.tcl``.
