@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Count the cells that the clock trim swapped as changed, so that their nets are routed again
+# Count the cells that the clock trim swapped as changed, so that they are legalized again
 if {$pass == 1} {
   foreach name [split [string trim [exec cat $out_dir/trim.txt]] \n] {
     if {$name ne ""} {
@@ -101,25 +101,28 @@ foreach inst $held {
   }
 }
 
-# Take the wires off every net on a changed cell, so that the router joins its pins again
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
+# Route the whole block again
+# The detailed router loses the access to some pins when it runs again on a routed database (DRT-1231), also on
+# nets that the ECO left alone. Every signal wire is therefore taken off, and the block is routed globally and in
+# detail as in the route stage, which takes about 90 minutes at the top.
+global_route -end_incremental
+set nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr nets
   }
 }
-puts "eco: [llength $changed] cells changed, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+puts "eco: [llength $changed] cells changed, $nets nets routed again"
+source flow/$design/clock.tcl
+set tech [[ord::get_db] getTech]
+set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal M2-$top_layer -clock [lindex $clock_layers 0]-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt -verbose
 
-# Route the changed nets in detail
+# Route in detail
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
