@@ -105,4 +105,4 @@ A trial of the ECO that takes the wires off every signal net after its repair an
     fast: 6772 registers, insertion min 169.7 mean 186.9 max 205.0, skew 35.3
     largest macro pin error 15.2 ps
 
-These are the flow's figures, not sign-off's. The database went to the final stage and a sign-off run outside make as this record was written, and their result was not read. Commit 1e0e0e0 makes the whole-block routing part of ``flow/eco.tcl``, with the trial's commands. Under make it runs with 8 router threads where the trial had 6, so make's result can differ from the trial's, and it has not been run under make.
+These are the flow's figures, not sign-off's. The database went to the final stage and a sign-off run outside make as this record was written, and their result was not read. Commit d575b39 makes the whole-block routing part of ``flow/eco.tcl``, with the trial's commands. Under make it runs with 8 router threads where the trial had 6, so make's result can differ from the trial's, and it has not been run under make.
