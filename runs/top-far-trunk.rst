@@ -105,4 +105,11 @@ A trial of the ECO that takes the wires off every signal net after its repair an
     fast: 6772 registers, insertion min 169.7 mean 186.9 max 205.0, skew 35.3
     largest macro pin error 15.2 ps
 
-These are the flow's figures, not sign-off's. The database went to the final stage and a sign-off run outside make as this record was written, and their result was not read. Commit d575b39 makes the whole-block routing part of ``flow/eco.tcl``, with the trial's commands. Under make it runs with 8 router threads where the trial had 6, so make's result can differ from the trial's, and it has not been run under make.
+These are the flow's figures, not sign-off's. The database then went through the final stage and ``signoff run signoff/veena_crg.toml -j 12`` outside make. Its timing checks read, before its other checks had finished::
+
+    OPEN  slack        35 of 36 items passed, 169 s
+            fail setup/func/SS: -0.000493 ns (at least 0), rs_bytes[1] to u_reduced_input.beat_enable[16]_reg/D; 2 of 15561 endpoints miss
+    FAIL  electrical   6 of 13 items passed, 168 s
+            fail slew/func/SS: 3 pins over; worst test_mode_tree0_3/A 0.3832 ns (at most 0.32), test_mode_tree0_2/A 0.3651 ns (at most 0.32)
+
+Hold passes at every corner and in both modes, setup misses by 0.5 ps on two ``rs_bytes`` inputs, and the ``test_mode`` tree's slews remain (383 ps at SS). The run's remaining checks (drc, lvs, routing and the others) and the project's scripts on this database were not read when this record was written. Commit d575b39 makes the whole-block routing part of ``flow/eco.tcl``, with the trial's commands. Under make it runs with 8 router threads where the trial had 6, so make's result can differ from the trial's, and it has not been run under make.
