@@ -101,6 +101,7 @@ make signoff, top routed        veena_crg  3804716  route             -7.1      
 make signoff, top ECO           veena_crg  653782c  ECO, stopped      n/a       n/a         n/a        n/a       DRT-1231  not read
 top routed, no ECO, sign-off    veena_crg  3804716  sign-off          -7.1      -7.1        -3.8       0         66        7,368
 top ECO, whole-block reroute    veena_crg  653782c  ECO, routed       +0.8      0           +1.1       0         0 router  not read
+top ECO reroute, sign-off       veena_crg  653782c  sign-off          -0.5      -0.7        +1.1       0         66        7,382
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
