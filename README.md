@@ -48,7 +48,7 @@ Closed: the specification, interface and review table (doc/), the reference mode
 Open:
 - Hold at the fast corner misses by 3.0 ps on one scan path (`sweep_address[2]_reg` into the reduced input's beat register). Both passes of the timing ECO (`flow/eco.tcl`) counted it repaired before routing, and neither left a buffer on it. The cause was not found.
 - The clock insertion is 365.2 ps at SS against 350 ps on the best routed top. The far trunk's leg ran across the far banks, and global routing led it round them on M4 and M2 (runs/top-clock-trim.rst). Commit 3804716 keeps the trunk's legs off the macros, and its routed tree meets the insertion and skew limits (349.8 ps and 73.3 ps, flat), with bank 0's verdict rows now the latest registers, 0.2 ps inside the limit. Its two 256x34 pins that the routing left early are moved by the clock trim of commit 653782c only in its prediction, because the ECO that routes the trim stops (next item).
-- The top's detailed router stops with `DRT-1231` (a pin without an access point) when it runs again on a routed database: on that of 642b5c1 even with nothing changed, and in the first ECO pass on the routed top of 3804716, on a register that the ECO neither moved nor changed. It repeats with the previous trim, with `pin_access` run again, and with `-min_access_points 2` (on another pin). On the database of a6fd5cf the ECO routed without it. The cause was not found. A trial outside make that routes the whole block again after the ECO's repair finished with no violation, and the flow's own report on it meets every clock and timing target (setup +0.8 ps, hold +1.1 ps, insertion 345.6 ps, skew 67.9 ps, macro pins within 15.2 ps). It has not been signed off. The flow's ECO now routes that way with the trial's commands, and has not been run under make (runs/top-routing.rst, runs/top-far-trunk.rst).
+- The top's detailed router stops with `DRT-1231` (a pin without an access point) when it runs again on a routed database: on that of 642b5c1 even with nothing changed, and in the first ECO pass on the routed top of 3804716, on a register that the ECO neither moved nor changed. It repeats with the previous trim, with `pin_access` run again, and with `-min_access_points 2` (on another pin). On the database of a6fd5cf the ECO routed without it. The cause was not found. A trial outside make that routes the whole block again after the ECO's repair finished with no violation, and the flow's own report on it meets every clock and timing target (setup +0.8 ps, hold +1.1 ps, insertion 345.6 ps, skew 67.9 ps, macro pins within 15.2 ps). Its sign-off run outside make gives SIGNOFF FAIL with 25 checks passed: hold passes, setup misses by 0.5 ps on two rs_bytes inputs, and three slews of the `test_mode` tree are over the limit, beside the drc and record rows. The flow's ECO now routes that way with the trial's commands, and has not been run under make (runs/top-routing.rst, runs/top-far-trunk.rst).
 - 66 DRC markers of M4.W.3 lie inside lane 2. They are the M4 pads of the lane's supply stacks on its context macro's 96 nm supply pins, which the top's check does not draw, while it draws the pins of the top's own macros. The lane's own run draws them and passes drc, and stands in.
 - Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels.
 - Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. Entry 6 would have to be read at the edge that writes it, which needs 16 waiting records and a write, and the credit rule never allows that. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The mutation check was run again on both levels on the current synthesized netlists, with the same survivors.
