@@ -112,4 +112,4 @@ These are the flow's figures, not sign-off's. The database then went through the
     FAIL  electrical   6 of 13 items passed, 168 s
             fail slew/func/SS: 3 pins over; worst test_mode_tree0_3/A 0.3832 ns (at most 0.32), test_mode_tree0_2/A 0.3651 ns (at most 0.32)
 
-Hold passes at every corner and in both modes, setup misses by 0.5 ps on two ``rs_bytes`` inputs, and the ``test_mode`` tree's slews remain (383 ps at SS). The whole run ended in SIGNOFF FAIL with 25 checks passed, among them clocks, routing, lvs, ir, macros and gatesim. Besides slack and electrical, drc keeps its 66 M4.W.3 markers in lane 2 (tool row), and the record check fails only on the wire length (402,420 um against 411,960 um). The project's scripts were not run on this database. Commit d575b39 makes the whole-block routing part of ``flow/eco.tcl``, with the trial's commands. Under make it runs with 8 router threads where the trial had 6, so make's result can differ from the trial's, and it has not been run under make.
+Hold passes at every corner and in both modes, setup misses by 0.5 ps on two ``rs_bytes`` inputs, and the ``test_mode`` tree's slews remain (383 ps at SS). The whole run ended in SIGNOFF FAIL with 25 checks passed, among them clocks, routing, lvs, ir, macros and gatesim. Besides slack and electrical, drc keeps its 66 M4.W.3 markers in lane 2 (tool row), and the record check fails only on the wire length (402,420 um against 411,960 um). The project's scripts were not run on this database. Its final stage drew the layout picture in the README (``doc/images/veena_crg_routed.png``). Commit d575b39 makes the whole-block routing part of ``flow/eco.tcl``, with the trial's commands. Under make it runs with 8 router threads where the trial had 6, so make's result can differ from the trial's, and it has not been run under make.

@@ -6,7 +6,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). The lane is signed off: its whole sign-off run gives SIGNOFF PASS with 28 checks passed (commit a6fd5cf, with its port buffers at their pins). The top is routed clean (the flow of a6fd5cf up to routing), and its clock trim and timing ECO of commit 27dff98 ran on that database, followed by its final stage and GDS. Its sign-off run gives SIGNOFF OPEN, with everything that fails in the pending list. 27 checks pass, among them rtl, routing, lvs, macros, ir, clocks and gatesim, and setup passes at +1.6 ps (runs/top-clock-trim.rst). What it still misses is hold by 3.0 ps on one scan path at the fast corner, the clock insertion limit (365.2 ps against 350 ps), and 66 DRC markers of one class inside lane 2, which the check draws without the lane's context macro pins. Every macro clock pin is within its plan on it. A `make signoff` from a new clone at commit 653782c, with the far trunk kept off the banks (commit 3804716), signed off the lane again (SIGNOFF PASS) and routed the top to no violation, where the flat clock report measures 349.8 ps of insertion and 73.3 ps of skew. Its timing ECO then stopped in the router on DRT-1231, so that build has no top result from make (runs/top-far-trunk.rst). Its port_buffers finding is a limit of the check, for which `make port-buffers` stands in. What is open stands in `signoff/pending` with its figure or reason.
 
-The picture is the routed top of commit a6fd5cf after the clock trim and ECO of 27dff98, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
+The picture is the routed top of commit 3804716 after the clock trim of 653782c and the trial ECO that routes the whole block again (runs/top-far-trunk.rst), drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
 
 ## Targets and results
 
