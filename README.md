@@ -19,7 +19,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
 | Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102 | top: `make ci`; lane: whole sign-off run | 4af21a0; bdf9207 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
-| CI wall time | aim 20 minutes | 251 s, passing | `.ci/run` from a clean clone with an empty HOME | 3799faa |
+| CI wall time | aim 20 minutes | 201 s, passing | `.ci/run` from a clean clone with an empty HOME | d8f014d |
 | Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
 | Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +28.0 ps | `signoff run signoff/crg_lane.toml` (whole run, SIGNOFF PASS) | a6fd5cf |
 | Lane hold at FF | slack at least 0 | +10.9 ps | same | same |
