@@ -67,11 +67,15 @@ if {$pass == 1} {
   }
 }
 
-# Repair setup, then hold to the level's margin
+# Repair slews on the extracted wires, then setup, then hold to the level's margin
+# The route stage repairs slews on estimated wires, which left the test_mode trunk at 356 ps at the slow corner
+# once routed, against 320 ps. The setup margin covers sign-off's extraction, which put the rs_bytes inputs 1.3 ps
+# later than this stage's on the trial whole-block reroute.
 remove_fillers
 global_route -start_incremental
 protect_block_inputs
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
   puts "eco: hold repair stopped: $message"
 }
