@@ -59,7 +59,7 @@ build/%/eco.stamp: build/%/route.odb build/%/trim.odb flow/eco.tcl flow/%/clock.
 
 build/%/eco.odb: build/%/eco.stamp
 	$(call run,env TIMING_ECO=$($*_ECO) ECO_PASS=1 $(call openroad,eco),eco)
-	$(call run,env TIMING_ECO=$($*_ECO) ECO_PASS=2 $(call openroad,eco),eco_pass2)
+	$(if $(filter 1,$($*_ECO)),$(call run,env TIMING_ECO=1 ECO_PASS=2 $(call openroad,eco),eco_pass2))
 
 # Final database, netlist, parasitics and GDS
 build/%/final.stamp: build/%/eco.odb flow/finish.tcl flow/gds.py $(backend_tcl) $$(call flow_sdc,$$*) \
