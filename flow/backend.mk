@@ -14,11 +14,12 @@ veena_crg_ECO := 1
 routed_views = $(foreach block,$($1_BLOCKS),build/$(block)/views.done)
 block_layouts = $(foreach block,$($1_BLOCKS),build/$(block)/final.gds)
 
-.PHONY: cts route trim eco finish block-views lane-backend top-backend
+.PHONY: cts route trim eco late finish block-views lane-backend top-backend
 cts: build/$(LEVEL)/cts.odb
 route: build/$(LEVEL)/route.odb
 trim: build/$(LEVEL)/trim.odb
 eco: build/$(LEVEL)/eco.odb
+late: build/$(LEVEL)/late.odb
 finish: build/$(LEVEL)/final.gds
 block-views: build/$(LEVEL)/views.done
 
@@ -61,8 +62,16 @@ build/%/eco.odb: build/%/eco.stamp
 	$(call run,env TIMING_ECO=$($*_ECO) ECO_PASS=1 $(call openroad,eco),eco)
 	$(if $(filter 1,$($*_ECO)),$(call run,env TIMING_ECO=1 ECO_PASS=2 $(call openroad,eco),eco_pass2))
 
+# Late registers
+build/%/late.stamp: build/%/eco.odb flow/clock_late.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \
+    $$(call routed_views,$$*) FORCE
+	$(call stamp,$(THREADS) $($*_ECO))
+
+build/%/late.odb: build/%/late.stamp
+	$(call run,env TIMING_ECO=$($*_ECO) $(call openroad,clock_late),late)
+
 # Final database, netlist, parasitics and GDS
-build/%/final.stamp: build/%/eco.odb flow/finish.tcl flow/gds.py $(backend_tcl) $$(call flow_sdc,$$*) \
+build/%/final.stamp: build/%/late.odb flow/finish.tcl flow/gds.py $(backend_tcl) $$(call flow_sdc,$$*) \
     $$(call macro_views,$$*) $$(call routed_views,$$*) $$(call block_layouts,$$*) FORCE
 	$(call stamp,$(THREADS))
 

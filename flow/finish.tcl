@@ -5,7 +5,7 @@ set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 
-read_db $out_dir/eco.odb
+read_db $out_dir/late.odb
 set ::clock_tree_built 1
 
 # Drop the block libraries that no instance uses
