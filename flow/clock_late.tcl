@@ -6,8 +6,10 @@ set out_dir $::env(OUT_DIR)
 set reports $out_dir/reports
 
 # Pass the database on unchanged where the level takes no ECO
+# The copy gets the time of the run, because make otherwise takes it for out of date and runs the stage again.
 if {!$::env(TIMING_ECO)} {
   file copy -force $out_dir/eco.odb $out_dir/late.odb
+  file mtime $out_dir/late.odb [clock seconds]
   exit
 }
 
