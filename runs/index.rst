@@ -102,6 +102,12 @@ make signoff, top ECO           veena_crg  653782c  ECO, stopped      n/a       
 top routed, no ECO, sign-off    veena_crg  3804716  sign-off          -7.1      -7.1        -3.8       0         66        7,368
 top ECO, whole-block reroute    veena_crg  653782c  ECO, routed       +0.8      0           +1.1       0         0 router  not read
 top ECO reroute, sign-off       veena_crg  653782c  sign-off          -0.5      -0.7        +1.1       0         66        7,382
+make signoff, top ECO pass 1    veena_crg  6c46ef7  ECO, routed       +13.0     0           -4.1       0         0 router  not read
+make signoff, top ECO pass 2    veena_crg  6c46ef7  ECO, routed       +3.6      0           +4.3       0         0 router  not read
+make signoff, top sign-off      veena_crg  6c46ef7  sign-off          +3.2      0           +1.6       0         66        7,390
+top late registers              veena_crg  1b042f0  late              +5.2      0           +3.0       0         0 router  not read
+top sign-off, recorded          veena_crg  1b042f0  sign-off          +4.1      0           +1.7       0         66        7,390
+make signoff, late stage        both       9af583b  sign-off          +4.1      0           +1.7       0         66        7,390
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -119,5 +125,6 @@ Records:
 - runs/top-signoff.rst: the first and second sign-off runs of the routed top and the project's own scripts on them.
 - runs/top-clock-trim.rst: where the tenth routing's tree went late (the far trunk off M6), the grid with fewer SRAM stacks that did not help, the clock trim before the ECO and its three forms, the ECO's second pass in a session of its own, and the sign-off run and scripts on the result.
 - runs/top-far-trunk.rst: the far taps' trunk legs kept off the banks, the clock trim's swap of a chain's driver, the ``make signoff`` run in a new clone whose ECO stopped on DRT-1231, and the routed top without its ECO through sign-off.
+- runs/top-make-signoff.rst: the whole-block ECO under make with slew repair on the extracted wires, the late bank 0 verdict rows and the stage that swaps their delay cell for its SLVT twin, and the recorded sign-off and ``make signoff`` on the result.
 
-runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's at commit 405311d and the top's at 7d2e888 (the routed top of a6fd5cf after its ECO). The record check compares later runs with them.
+runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's at commit 405311d and the top's from the routed top of 6c46ef7's ECO after the late stage of 1b042f0 (committed as 9af583b). The record check compares later runs with them.
