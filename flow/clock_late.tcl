@@ -15,7 +15,6 @@ if {!$::env(TIMING_ECO)} {
 
 # Time the routed wires of the ECO
 read_db $out_dir/eco.odb
-set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/eco.spef
 }
