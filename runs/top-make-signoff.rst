@@ -23,7 +23,7 @@ The first pass repaired 22 slews (28 buffers on 21 nets, among them one that now
     fast: setup worst 252.0 ps, total 0.0 ps; hold worst 4.3 ps, total 0.0 ps
     slow: 6772 registers, insertion min 279.1 mean 315.5 max 352.2, skew 73.1
 
-Each pass took the wires off every signal net and routed the block again (4,826 s and 26.0 GB, then 4,675 s and 24.7 GB, 8 router threads). They reached no violation after 10 and 9 iterations, with first counts close to the route stage's (41,831, 14,459 and 13,468 in the first pass against 40,407, 14,045 and 13,026).
+Each pass took the wires off every signal net, clock nets included, and routed the block again (4,826 s and 26.0 GB, then 4,675 s and 24.7 GB, 8 router threads). They reached no violation after 10 and 9 iterations, with first counts close to the route stage's (41,831, 14,459 and 13,468 in the first pass against 40,407, 14,045 and 13,026).
 
 The lane signed off again (SIGNOFF PASS, 27 checks). The top's run gave SIGNOFF FAIL with 25 checks passed, failing only because the pending rows of slack and of the ``test_mode`` slews had nothing left under them. Setup passed at +3.2 ps and hold at +1.6 ps (FF), and every slew passed. Drc kept its 66 M4.W.3 markers in lane 2 and electrical its port_buffers finding (both tool rows), and the record check failed on the wire length (402,895 um against the recorded 411,960 um). Of the project's scripts, flat timing, cell budgets, port buffers, scan shift and the four-state simulation passed. The flat clock report failed::
 
@@ -66,6 +66,8 @@ Lock, slack, clocks, routing, lvs, ir, macros and gatesim pass among the 27. Set
     signoff: every level and script passed
 
 The clone has no lock to compare, so lock is not applicable there, and it passed in the recorded run. The record check passed against the new figures. Flat timing passed in both modes at both corners (func setup +5.3 ps at SS, hold +1.8 ps at FF), the cell budgets passed (hold buffers 2.70% of the block's cell area, one SLVT cell), and the port buffer check, the scan shift through all 18 chains of both levels and the four-state simulation passed. Make's last line counts SIGNOFF OPEN as passed, because the command exits 0 for it. The top is not signed off while the two tool rows stay open.
+
+A later commit (an unused variable taken out of ``flow/clock_late.tcl``) ran the late stage again in the same clone with ``make finish LEVEL=veena_crg``. Its database came out byte for byte the same, so the final stage did not run again.
 
 Worst paths of the top's sign-off run, by mode and corner:
 
