@@ -6,7 +6,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). `make signoff` at commit 9af583b, in a clone whose build folder make had filled from a clean checkout, signs off the lane (SIGNOFF PASS, 27 checks) and gives the top SIGNOFF OPEN with 27 checks passed, and every script of the project passes on both levels (runs/top-make-signoff.rst). Setup passes at +4.1 ps and hold at +1.7 ps, the flat clock report measures 339.3 ps of insertion and 60.2 ps of skew with every macro and lane clock pin within 18.5 ps of its plan, and routing, LVS and drop pass. What stays open at the top are two faults of the command, each with a stand-in: its drc check reads 66 M4.W.3 markers inside lane 2, because it draws the top's own macro pins but not the lane's context macro pins, and its port_buffers check takes a lane's pin as logic. `signoff/pending` lists both with their reasons.
 
-The picture is the routed top of that run (the ECO of commit 6c46ef7 and the late stage of 1b042f0), drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/veena_crg_placed.png` is an earlier placement, drawn the same way.
+The picture is the routed top of that run (the ECO of commit 6c46ef7 and the late stage of 1b042f0), drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/crg_lane_routed.png` is the lane's routed layout from the same run, and `doc/images/veena_crg_placed.png` an earlier placement of the top, both drawn the same way.
 
 ## Targets and results
 
