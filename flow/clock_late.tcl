@@ -21,10 +21,6 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/$design.flow.sdc
 set_wire_parasitics
-set clock [get_name [lindex [all_clocks] 0]]
-report_corner_slack $reports/late_before_timing.txt
-report_clock_plan $reports/late_before_clock.txt $clock
-puts "late: before\n[exec cat $reports/late_before_timing.txt $reports/late_before_clock.txt]"
 
 # Return the delay cell nearest a register on its clock path, or an empty string
 proc nearest_delay_cell {pin} {
@@ -52,6 +48,12 @@ proc clock_figures {clock path} {
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] $worst]
 }
 
+# Report the routed timing and clock plan before any swap
+set clock [get_name [lindex [all_clocks] 0]]
+report_corner_slack $reports/late_before_timing.txt
+lassign [clock_figures $clock $reports/late_before_clock.txt] setup hold pin_error
+puts "late: before\n[exec cat $reports/late_before_timing.txt $reports/late_before_clock.txt]"
+
 # Swap the delay cell in front of the latest registers for its SLVT twin
 # Each whole-block routing of the ECO moves register arrivals by a few ps, and one left bank 0's gated verdict rows
 # at 352.2 ps against the 350 ps insertion limit. The twin has the same footprint and pins, so every routed wire
@@ -60,7 +62,6 @@ proc clock_figures {clock path} {
 set limit 350.0
 set margin 10.0
 set swapped {}
-lassign [clock_figures $clock $reports/late_clock.txt] setup hold pin_error
 while 1 {
   lassign [::clock_arrival::measure $clock] name registers means
   set late {}
