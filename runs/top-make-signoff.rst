@@ -67,7 +67,7 @@ Lock, slack, clocks, routing, lvs, ir, macros and gatesim pass among the 27. Set
 
 The clone has no lock to compare, so lock is not applicable there, and it passed in the recorded run. The record check passed against the new figures. Flat timing passed in both modes at both corners (func setup +5.3 ps at SS, hold +1.8 ps at FF), the cell budgets passed (hold buffers 2.70% of the block's cell area, one SLVT cell), and the port buffer check, the scan shift through all 18 chains of both levels and the four-state simulation passed. Make's last line counts SIGNOFF OPEN as passed, because the command exits 0 for it. The top is not signed off while the two tool rows stay open.
 
-A later commit (an unused variable taken out of ``flow/clock_late.tcl``) ran the late stage again in the same clone with ``make finish LEVEL=veena_crg``. Its database came out byte for byte the same, so the final stage did not run again.
+Two later commits to ``flow/clock_late.tcl`` (an unused variable taken out, and the clock plan before any swap measured once instead of twice) each ran the late stage again in the same clone with ``make finish LEVEL=veena_crg``. Its database came out byte for byte the same both times, so the final stage did not run again.
 
 Worst paths of the top's sign-off run, by mode and corner:
 
