@@ -2520,13 +2520,37 @@ module veena_crg_tb;
       bit answered;
       bit error;
       bit [31:0] value;
+      int row_slots [$];
+      int slot;
+      int column;
+      int rows_cleared;
       slot_bad = 7;
       slot_half = 300;
       slot_late = 41;
       slot_reserved[slot_bad] = 1'b1;
       slot_reserved[slot_half] = 1'b1;
       slot_reserved[slot_late] = 1'b1;
+
+      // reserve one slot in each verdict row of every bank
+      for (int bank = 0; bank < slots / 256; bank++) begin
+        for (int row = 0; row < 16; row++) begin
+          column = (5 * row + 3 * bank + 1) % 16;
+          while (slot_reserved[256 * bank + 16 * row + column]) begin
+            column = (column + 1) % 16;
+          end
+          slot = 256 * bank + 16 * row + column;
+          slot_reserved[slot] = 1'b1;
+          row_slots.push_back(slot);
+        end
+      end
       generator_refill_slots();
+
+      // Post bad verdicts, because a later good verdict leaves a bad flag set
+      // and a row that misses the core reset then gives a bad record.
+      $display("core_reset: bad verdicts for %0d slots, one in each verdict row of %0d banks", row_slots.size(),
+               slots / 256);
+      post_verdicts(row_slots, 1'b0);
+      wait_verdicts();
 
       // traffic on lanes 2 and 3 and the reduced stream
       $display("core_reset: traffic, a bad verdict for slot %0d and slot %0d half folded", slot_bad, slot_half);
@@ -2634,6 +2658,30 @@ module veena_crg_tb;
       end else begin
         $display("cycle %0d: slot %0d, open at the reset, used again with a good verdict", cycle, slot_reuse);
       end
+
+      // use every row's slot again with a good packet
+      $display("core_reset: good packets and outputs for the %0d slots with a bad verdict before the reset", row_slots.size());
+      foreach (row_slots[i]) begin
+        taken_status.delete(row_slots[i]);
+      end
+      post_verdicts(row_slots, 1'b1);
+      wait_verdicts();
+      complete_slots(row_slots);
+      wait_quiet(5000);
+
+      // check that every row dropped its bad flag
+      rows_cleared = 0;
+      foreach (row_slots[i]) begin
+        slot = row_slots[i];
+        if (!taken_status.exists(slot) || taken_status[slot] != 4'b0) begin
+          fail($sformatf("core_reset: slot %0d (bank %0d row %0d), bad before the reset, gives %s, expected a good record",
+                         slot, slot / 256, slot % 256 / 16,
+                         taken_status.exists(slot) ? $sformatf("status %04b", taken_status[slot]) : "no record"));
+        end else begin
+          rows_cleared++;
+        end
+      end
+      $display("cycle %0d: %0d of %0d verdict rows cleared by the core reset", cycle, rows_cleared, row_slots.size());
 
       // Place the reset between two ring edges, so that no ring edge samples
       // it. The read in flight must still be answered with an error.
