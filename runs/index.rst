@@ -126,5 +126,6 @@ Records:
 - runs/top-clock-trim.rst: where the tenth routing's tree went late (the far trunk off M6), the grid with fewer SRAM stacks that did not help, the clock trim before the ECO and its three forms, the ECO's second pass in a session of its own, and the sign-off run and scripts on the result.
 - runs/top-far-trunk.rst: the far taps' trunk legs kept off the banks, the clock trim's swap of a chain's driver, the ``make signoff`` run in a new clone whose ECO stopped on DRT-1231, and the routed top without its ECO through sign-off.
 - runs/top-make-signoff.rst: the whole-block ECO under make with slew repair on the extracted wires, the late bank 0 verdict rows and the stage that swaps their delay cell for its SLVT twin, and the recorded sign-off and ``make signoff`` on the result.
+- runs/top-review-draws.rst: why the ECO's first pass reported 4 ps more hold miss than the second, four more draws of the DRC windows, and a second draw of mutants, whose top survivor got a check in the ``core_reset`` test.
 
 runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's at commit 405311d and the top's from the routed top of 6c46ef7's ECO after the late stage of 1b042f0 (committed as 9af583b). The record check compares later runs with them.

@@ -45,12 +45,12 @@ Figures marked as estimates come from the flow's own reports on placed or global
 Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off, and the top's floorplan, placement, scan chains, clock tree, routing, timing ECO and GDS, with setup, hold, slews, clock insertion, skew, macro clock pins, LVS and drop within their limits in `make signoff`.
 
 Open:
-- 66 DRC markers of M4.W.3 lie inside lane 2. They are the M4 pads of the lane's supply stacks on its context macro's 96 nm supply pins, which the top's check does not draw, while it draws the pins of the top's own macros. The lane's own run draws them and passes drc, and stands in.
+- 66 DRC markers of M4.W.3 lie inside lane 2. They are the M4 pads of the lane's supply stacks on its context macro's 96 nm supply pins, which the top's check does not draw, while it draws the pins of the top's own macros. The lane's own run draws them and passes drc, and stands in. Four more draws of the check's windows (`--seed 1` to `4`, about 180 of the 512 windows together) found the same pads in lane 0 and no other rule broken. The windows that no draw reached were not checked.
 - Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels.
 - The top's detailed router stops with `DRT-1231` (a pin without an access point) when it runs again on a routed database, also on pins that the ECO did not touch. The cause was not found. The ECO therefore takes the wires off every signal net and routes the whole block again, which takes about 80 minutes a pass, and it routes the clock nets again too, so the register arrivals move by a few ps each time. The late stage (`flow/clock_late.tcl`) takes back what that costs the latest registers.
-- The ECO's first pass measured hold at -4.1 ps at FF in its own session, where the second pass, in a new session on the written database, measured -0.1 ps before its repair. The second pass (about 80 minutes) therefore ran for a miss of 0.1 ps. Why the two sessions differ by 4 ps was not traced. The ECO's own comment notes that extraction in the routing session drops the router's patches from the wires in memory, which may be the cause.
+- The ECO's first pass closes with a report that times the input ports from the reference register of the route stage's clock arrivals, because the port budgets take it when the constraints are read, before the reroute moves the arrivals. Its -4.1 ps of hold at FF was therefore 4.0 ps pessimistic. The second pass, which reads the constraints after the new parasitics, ran for a real miss of 0.1 ps (runs/top-review-draws.rst). Reading the constraints again before the first pass's report changes only that report, and waits for the next change to the ECO.
 - The top's margins are small: setup +4.1 ps at SS and hold +1.7 ps at FF in sign-off.
-- Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. Entry 6 would have to be read at the edge that writes it, which needs 16 waiting records and a write, and the credit rule never allows that. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The mutation check was run again on both levels on the current synthesized netlists, with the same survivors.
+- Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. Entry 6 would have to be read at the edge that writes it, which needs 16 waiting records and a write, and the credit rule never allows that. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The mutation check was run again on both levels on the current synthesized netlists, with the same survivors. A second draw (`--seed 7`) left survivor 110 at the top, a lost reset of one verdict row, which the `core_reset` test now catches, and lane survivors 9, 17 and 106, which the same kind of reasoning finds not observable (runs/top-review-draws.rst).
 - By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`. They stay in the frozen RTL, and no simulation beyond the mutation check has shown it.
 - `make signoff` at 9af583b ran in a clone whose build folder already held the lane's stages and the top's stages up to the clock trim, which make had built there from a clean checkout at commits 653782c and earlier and took unchanged because their inputs had the same content. No single run has built every stage from an empty folder at this commit.
 - The SRAM pin band in the top's grid was added against a routing fault whose cause turned out to be elsewhere, and no routing without it has been run.
