@@ -108,6 +108,10 @@ make signoff, top sign-off      veena_crg  6c46ef7  sign-off          +3.2      
 top late registers              veena_crg  1b042f0  late              +5.2      0           +3.0       0         0 router  not read
 top sign-off, recorded          veena_crg  1b042f0  sign-off          +4.1      0           +1.7       0         66        7,390
 make signoff, late stage        both       9af583b  sign-off          +4.1      0           +1.7       0         66        7,390
+make signoff, empty folder      crg_lane   390df82  sign-off          +28.0     0           +10.9      0         0         1,402
+make signoff, empty folder      veena_crg  390df82  sign-off          +4.1      0           +1.7       0         66        7,390
+DRC window draws, seeds 1-4     veena_crg  9af583b  drc only          n/a       n/a         n/a        n/a       0, 28, 0  not read
+                                                                                                                  and 0
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -126,6 +130,7 @@ Records:
 - runs/top-clock-trim.rst: where the tenth routing's tree went late (the far trunk off M6), the grid with fewer SRAM stacks that did not help, the clock trim before the ECO and its three forms, the ECO's second pass in a session of its own, and the sign-off run and scripts on the result.
 - runs/top-far-trunk.rst: the far taps' trunk legs kept off the banks, the clock trim's swap of a chain's driver, the ``make signoff`` run in a new clone whose ECO stopped on DRT-1231, and the routed top without its ECO through sign-off.
 - runs/top-make-signoff.rst: the whole-block ECO under make with slew repair on the extracted wires, the late bank 0 verdict rows and the stage that swaps their delay cell for its SLVT twin, and the recorded sign-off and ``make signoff`` on the result.
+- runs/make-signoff-empty.rst: the first ``make signoff`` that built every stage of both levels in an empty build folder, with the same layouts and figures as the run before.
 - runs/top-review-draws.rst: why the ECO's first pass reported 4 ps more hold miss than the second, four more draws of the DRC windows, and a second draw of mutants, whose top survivor got a check in the ``core_reset`` test.
 
 runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's at commit 405311d and the top's from the routed top of 6c46ef7's ECO after the late stage of 1b042f0 (committed as 9af583b). The record check compares later runs with them.

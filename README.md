@@ -4,9 +4,9 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after routing](doc/images/veena_crg_routed.png)
 
-The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). `make signoff` at commit 9af583b, in a clone whose build folder make had filled from a clean checkout, signs off the lane (SIGNOFF PASS, 27 checks) and gives the top SIGNOFF OPEN with 27 checks passed, and every script of the project passes on both levels (runs/top-make-signoff.rst). Setup passes at +4.1 ps and hold at +1.7 ps, the flat clock report measures 339.3 ps of insertion and 60.2 ps of skew with every macro and lane clock pin within 18.5 ps of its plan, and routing, LVS and drop pass. What stays open at the top are two faults of the command, each with a stand-in: its drc check reads 66 M4.W.3 markers inside lane 2, because it draws the top's own macro pins but not the lane's context macro pins, and its port_buffers check takes a lane's pin as logic. `signoff/pending` lists both with their reasons.
+The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). `make signoff` at commit 390df82, in a new clone with an empty build folder, builds both levels from synthesis to GDS in 4 hours 53 minutes, signs off the lane (SIGNOFF PASS, 27 checks) and gives the top SIGNOFF OPEN with 27 checks passed, and every script of the project passes on both levels (runs/make-signoff-empty.rst). Its layouts, netlists and figures are the same as those of the earlier run at 9af583b (runs/top-make-signoff.rst). Setup passes at +4.1 ps and hold at +1.7 ps, the flat clock report measures 339.3 ps of insertion and 60.2 ps of skew with every macro and lane clock pin within 18.5 ps of its plan, and routing, LVS and drop pass. What stays open at the top are two faults of the command, each with a stand-in: its drc check reads 66 M4.W.3 markers inside lane 2 (and the same in lane 0 in another draw of its windows), because it draws the top's own macro pins but not the lane's context macro pins, and its port_buffers check takes a lane's pin as logic. `signoff/pending` lists both with their reasons.
 
-The picture is the routed top of that run (the ECO of commit 6c46ef7 and the late stage of 1b042f0), drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/crg_lane_routed.png` is the lane's routed layout from the same run, and `doc/images/veena_crg_placed.png` an earlier placement of the top, both drawn the same way.
+The picture is the routed top of the run at 9af583b (the ECO of commit 6c46ef7 and the late stage of 1b042f0), which the run from an empty folder built again to the same layout, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/crg_lane_routed.png` is the lane's routed layout from the same run, and `doc/images/veena_crg_placed.png` an earlier placement of the top, both drawn the same way.
 
 ## Targets and results
 
@@ -17,25 +17,25 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Segment interval (sustained workload) | at most 2.0 cycles | 2 | `signoff run --only lock,design,bench,mutants,coverage` in `make ci` from a clean checkout | 4af21a0 |
 | Completion latency | at most 18 cycles | 15 | same | 4af21a0 |
 | Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
-| Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102 | top: `make ci`; lane: whole sign-off run | 4af21a0; bdf9207 |
+| Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102; a second draw (`--seed 7`) catches 30 of 30 and 20 of 20 at the top and 28 of 30 and 19 of 20 in the lane | top: `make ci`; lane: `make signoff`; second draw: `signoff run --only mutants --seed 7` | 7c52ba0; 390df82; d15f1d8 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
 | CI wall time | aim 20 minutes | 229 s, passing | `.ci/run` from a clean clone with an empty HOME | f73c095 |
 | Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
-| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +28.0 ps | `signoff run signoff/crg_lane.toml` in `make signoff` (SIGNOFF PASS) | 9af583b |
+| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +28.0 ps | `signoff run signoff/crg_lane.toml` in `make signoff` (SIGNOFF PASS) | 390df82 |
 | Lane hold at FF | slack at least 0 | +10.9 ps | same | same |
 | Lane clock insertion / skew | 350 ps / 80 ps | 182.5 ps max, 171.8 ps mean / 21.8 ps at SS | flow report of the routed lane (route_clock.txt) | a6fd5cf |
 | Lane context macro clock pins | within 25 ps of plan | 15.6 ps | same | same |
-| Lane static IR drop | 0.5% | 0.413% | `signoff run signoff/crg_lane.toml` in `make signoff` (SIGNOFF PASS) | 9af583b |
+| Lane static IR drop | 0.5% | 0.413% | `signoff run signoff/crg_lane.toml` in `make signoff` (SIGNOFF PASS) | 390df82 |
 | Lane DRC | no class beyond a stock block's | passes, markers in stock classes only | same | same |
 | Top setup at placement, SS | no worse than -50 ps | -27.0 ps (ideal clocks, estimate; +5.1 ps after the clock tree's repair) | `make place LEVEL=veena_crg`, place_timing.txt | 973475f |
 | Top floorplan and scan targets | scripts/check_floorplan.tcl | 27 of 27 pass, chains at most 665 flops | `make check-floorplan LEVEL=veena_crg` | 4af21a0 |
-| Scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains of the top and 2 of the lane on the routed netlists, pass; four-state pass | `make scan-shift`, `make four-state` in `make signoff` | 9af583b |
-| Top clock insertion / skew at SS | 350 ps / 80 ps | 339.3 ps max, 315.6 ps mean / 60.2 ps, measured flat over 9,968 registers (FF: 204.9 / 34.3 ps) | `make clock-report` in `make signoff` | 9af583b |
+| Scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains of the top and 2 of the lane on the routed netlists, pass; four-state pass | `make scan-shift`, `make four-state` in `make signoff` | 390df82 |
+| Top clock insertion / skew at SS | 350 ps / 80 ps | 339.3 ps max, 315.6 ps mean / 60.2 ps, measured flat over 9,968 registers (FF: 204.9 / 34.3 ps) | `make clock-report` in `make signoff` | 390df82 |
 | Top macro and lane clock pins | within 25 ps of plan | 18.5 ps at SS, 13.2 ps at FF, 18 pins, passes | same | same |
-| Top global routing | no overflow | 0 overflow, 487,655 um; setup -6.5 ps at SS and hold -1.5 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` in `make signoff` | 3804716 |
-| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +4.1 ps; flat timing +5.3 ps | `signoff run signoff/veena_crg.toml` in `make signoff` (SIGNOFF OPEN), `make flat-timing` | 9af583b |
+| Top global routing | no overflow | 0 overflow, 487,655 um; setup -6.5 ps at SS and hold -1.5 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` in `make signoff` | 390df82 |
+| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +4.1 ps; flat timing +5.3 ps | `signoff run signoff/veena_crg.toml` in `make signoff` (SIGNOFF OPEN), `make flat-timing` | 390df82 |
 | Top hold at FF | slack at least 0 | +1.7 ps; flat timing +1.8 ps | same | same |
-| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; 66 DRC markers of M4.W.3 inside lane 2, on 103 of 512 windows, where the check leaves out the lane's context macro pins (tool row) | same | same |
+| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; 66 DRC markers of M4.W.3 inside lane 2, on 103 of 512 windows, where the check leaves out the lane's context macro pins (tool row); four more draws of about 180 windows together found the same pads in lane 0 and nothing else | same | same |
 | Top static IR drop | 2.5% | 1.39% | same | same |
 | Top LVS | clean | pass (0 shorts, 0 opens) | same | same |
 | Hold buffers and SLVT share (block) | under 10% / at most 25% | 2.70% (lane 4.20%, top 1.56%) / one cell | `make cell-budgets` in `make signoff` | same |
@@ -52,7 +52,6 @@ Open:
 - The top's margins are small: setup +4.1 ps at SS and hold +1.7 ps at FF in sign-off.
 - Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. Entry 6 would have to be read at the edge that writes it, which needs 16 waiting records and a write, and the credit rule never allows that. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The mutation check was run again on both levels on the current synthesized netlists, with the same survivors. A second draw (`--seed 7`) left survivor 110 at the top, a lost reset of one verdict row, which the `core_reset` test now catches, and lane survivors 9, 17 and 106, which the same kind of reasoning finds not observable (runs/top-review-draws.rst).
 - By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`. They stay in the frozen RTL, and no simulation beyond the mutation check has shown it.
-- `make signoff` at 9af583b ran in a clone whose build folder already held the lane's stages and the top's stages up to the clock trim, which make had built there from a clean checkout at commits 653782c and earlier and took unchanged because their inputs had the same content. No single run has built every stage from an empty folder at this commit.
 - The SRAM pin band in the top's grid was added against a routing fault whose cause turned out to be elsewhere, and no routing without it has been run.
 
 ## Using the repository
