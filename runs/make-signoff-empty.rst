@@ -31,7 +31,7 @@ The top's routing peaked at 29.6 GB and each ECO pass at about 25 GB.
 Same result as the earlier build
 --------------------------------
 
-Each stage gave the same result as in the build of runs/top-make-signoff.rst, where the stages up to the clock trim came from earlier make runs at older commits. The final DEF and netlist of both levels, the lane's abstract and timing views, and the top's route DEF are the same files. The top's SPEF files differ only in their date line, and the GDS of both levels hold the same layout (KLayout's LayoutDiff on each pair; the files differ in their headers). The databases (``.odb``) differ in 287 bytes from the route stage on, in data that none of the written views shows. The flow's own reports gave the same figures::
+The run gave the same result as the build of runs/top-make-signoff.rst, where the stages up to the clock trim came from earlier make runs at older commits. The synthesized netlists and the placement and clock tree databases of both levels are the same files, as are the final DEF and netlist of both levels, the lane's abstract and timing views, and the top's route DEF. The top's SPEF files differ only in their date line, and the GDS of both levels hold the same layout (KLayout's LayoutDiff on each pair; the files differ in their headers). The top's databases from the route stage on (``route.odb``, ``trim.odb``, ``eco.odb``, ``late.odb``) each differ in 287 bytes, in data that none of the written views shows. The flow's own reports gave the same figures::
 
     route: after repair
     slow: setup worst -6.5 ps, total -10.4 ps; hold worst 30.0 ps, total 0.0 ps
@@ -63,7 +63,7 @@ hold WNS, func, FF (ps)             +10.9        +1.7
 setup WNS, shift, SS (ps)           +4,691.2     +737.0
 hold WNS, shift, FF (ps)            +10.9        +1.7
 cell area (um2)                     1,401.7      7,390.5
-wire length (um)                    47,503       402,900
+wire length (um)                    47,503       402,900 (4.029e+05 as printed)
 power (mW)                          4.87         48.83
 ==================================  ===========  ===========
 

@@ -4,7 +4,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after routing](doc/images/veena_crg_routed.png)
 
-The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). `make signoff` at commit 390df82, in a new clone with an empty build folder, builds both levels from synthesis to GDS in 4 hours 53 minutes, signs off the lane (SIGNOFF PASS, 27 checks) and gives the top SIGNOFF OPEN with 27 checks passed, and every script of the project passes on both levels (runs/make-signoff-empty.rst). Its layouts, netlists and figures are the same as those of the earlier run at 9af583b (runs/top-make-signoff.rst). Setup passes at +4.1 ps and hold at +1.7 ps, the flat clock report measures 339.3 ps of insertion and 60.2 ps of skew with every macro and lane clock pin within 18.5 ps of its plan, and routing, LVS and drop pass. What stays open at the top are two faults of the command, each with a stand-in: its drc check reads 66 M4.W.3 markers inside lane 2 (and the same in lane 0 in another draw of its windows), because it draws the top's own macro pins but not the lane's context macro pins, and its port_buffers check takes a lane's pin as logic. `signoff/pending` lists both with their reasons.
+The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). `make signoff` at commit 390df82, in a new clone with an empty build folder, builds both levels from synthesis to GDS in 4 hours 53 minutes, signs off the lane (SIGNOFF PASS, 27 checks) and gives the top SIGNOFF OPEN with 27 checks passed, and every script of the project passes on both levels (runs/make-signoff-empty.rst). Its layouts, netlists and figures are the same as those of the earlier run at 9af583b (runs/top-make-signoff.rst). Setup passes at +4.1 ps and hold at +1.7 ps, the flat clock report measures 339.3 ps of insertion and 60.2 ps of skew with every macro and lane clock pin within 18.5 ps of its plan, and routing, LVS and drop pass. What stays open at the top are two faults of the command, each with a stand-in: its drc check reads 66 M4.W.3 markers inside lane 2 (and the same pads in lane 0 in another draw of its windows), because it draws the top's own macro pins but not the lane's context macro pins, and its port_buffers check takes a lane's pin as logic. `signoff/pending` lists both with their reasons.
 
 The picture is the routed top of the run at 9af583b (the ECO of commit 6c46ef7 and the late stage of 1b042f0), which the run from an empty folder built again to the same layout, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/crg_lane_routed.png` is the lane's routed layout from the same run, and `doc/images/veena_crg_placed.png` an earlier placement of the top, both drawn the same way.
 
@@ -19,7 +19,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
 | Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102; a second draw (`--seed 7`) catches 30 of 30 and 20 of 20 at the top and 28 of 30 and 19 of 20 in the lane | top: `make ci`; lane: `make signoff`; second draw: `signoff run --only mutants --seed 7` | 7c52ba0; 390df82; d15f1d8 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
-| CI wall time | aim 20 minutes | 229 s, passing | `.ci/run` from a clean clone with an empty HOME | f73c095 |
+| CI wall time | aim 20 minutes | 192 s, passing | `.ci/run` from a clean clone with an empty HOME | 777fd14 |
 | Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
 | Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +28.0 ps | `signoff run signoff/crg_lane.toml` in `make signoff` (SIGNOFF PASS) | 390df82 |
 | Lane hold at FF | slack at least 0 | +10.9 ps | same | same |
@@ -62,7 +62,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top, `--only lock,design` on the lane, the lane through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on both levels. From a clean clone with an empty HOME it passed in 199 s at commit 68e90d5, in 277 s at 46936f1, in 264 s at 51a817b, in 200 s at bf07681, in 176 s at aba25a7, in 243 s at 248a4a6, in 279 s at 7d2e888, in 253 s at 11a044e, in 211 s at 8e5bada and in 229 s at f73c095. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top, `--only lock,design` on the lane, the lane through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on both levels. From a clean clone with an empty HOME it passed in 199 s at commit 68e90d5, in 277 s at 46936f1, in 264 s at 51a817b, in 200 s at bf07681, in 176 s at aba25a7, in 243 s at 248a4a6, in 279 s at 7d2e888, in 253 s at 11a044e, in 211 s at 8e5bada, in 229 s at f73c095, in 265 s at 7c52ba0 and in 192 s at 777fd14. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
 
 Other targets:
 
