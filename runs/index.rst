@@ -110,8 +110,7 @@ top sign-off, recorded          veena_crg  1b042f0  sign-off          +4.1      
 make signoff, late stage        both       9af583b  sign-off          +4.1      0           +1.7       0         66        7,390
 make signoff, empty folder      crg_lane   390df82  sign-off          +28.0     0           +10.9      0         0         1,402
 make signoff, empty folder      veena_crg  390df82  sign-off          +4.1      0           +1.7       0         66        7,390
-DRC window draws, seeds 1-4     veena_crg  9af583b  drc only          n/a       n/a         n/a        n/a       0, 28, 0  not read
-                                                                                                                  and 0
+DRC window draws, seeds 1-4     veena_crg  9af583b  drc only          n/a       n/a         n/a        n/a       0,28,0,0  not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:

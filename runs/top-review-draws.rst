@@ -1,7 +1,7 @@
 Review draws on the routed top
 ==============================
 
-This record covers three checks made on the routed top of the last ``make signoff`` (runs/top-make-signoff.rst): the first ECO pass's closing report, more draws of the DRC windows, and another draw of mutants.
+This record covers three checks made on the routed top of the ``make signoff`` at 9af583b (runs/top-make-signoff.rst), whose layout the later run from an empty folder built again (runs/make-signoff-empty.rst): the first ECO pass's closing report, more draws of the DRC windows, and another draw of mutants.
 
 The first ECO pass's closing report
 -----------------------------------
