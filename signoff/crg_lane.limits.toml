@@ -29,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# lane tile at the 50% starting utilization: 86.83 x 35.64 um at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 2950
+max = 3100

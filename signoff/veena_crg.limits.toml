@@ -110,3 +110,9 @@ max = 18
 [[goal]]
 figure = "bench_residue_latency"
 max = 4
+
+# outline at the 50% starting utilization, counted as the L's bounding box: 313.20 x 156.60 um at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 48000
+max = 49100
