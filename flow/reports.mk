@@ -72,3 +72,17 @@ port-buffers:
 	  env ODB=$$db openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_buffers.tcl || failed=1; \
 	done; \
 	exit $$failed
+
+# Draw each routed level with its units, blocks and macros
+# The pictures depend only on files that no rule makes, so a missing final layout stops make instead of
+# starting the flow.
+IMAGES_DIR ?= build/images
+
+.PHONY: layout-images
+layout-images: $(IMAGES_DIR)/crg_lane_routed.png $(IMAGES_DIR)/veena_crg_routed.png
+
+$(IMAGES_DIR)/%_routed.png: build/%/final.def build/%/reports/synth_units.txt flow/routed_image.py flow/layout_image.py \
+    $$(foreach block,$$($$*_BLOCKS),build/$$(block)/final.def build/$$(block)/$$(block).lef)
+	@mkdir -p $(@D)
+	env MACROS='$($*_MACROS) $(foreach block,$($*_BLOCKS),$($(block)_MACROS))' BLOCKS='$($*_BLOCKS)' \
+	  $(PYTHON_EXE) flow/routed_image.py build/$*/final.def $@
