@@ -6,7 +6,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). `make signoff` at commit 390df82, in a new clone with an empty build folder, builds both levels from synthesis to GDS in 4 hours 53 minutes, signs off the lane (SIGNOFF PASS, 27 checks) and gives the top SIGNOFF OPEN with 27 checks passed, and every script of the project passes on both levels (runs/make-signoff-empty.rst). Its layouts, netlists and figures are the same as those of the earlier run at 9af583b (runs/top-make-signoff.rst). Setup passes at +4.1 ps and hold at +1.7 ps, the flat clock report measures 339.3 ps of insertion and 60.2 ps of skew with every macro and lane clock pin within 18.5 ps of its plan, and routing, LVS and drop pass. What stays open at the top are two faults of the command, each with a stand-in: its drc check reads 66 M4.W.3 markers inside lane 2 (and the same pads in lane 0 in another draw of its windows), because it draws the top's own macro pins but not the lane's context macro pins, and its port_buffers check takes a lane's pin as logic. `signoff/pending` lists both with their reasons.
 
-The picture is the routed top of the run at 9af583b (the ECO of commit 6c46ef7 and the late stage of 1b042f0), which the run from an empty folder built again to the same layout, drawn by `flow/gds.py` from its final DEF (`build/veena_crg/reports/final.png`); `doc/images/crg_lane_routed.png` is the lane's routed layout from the same run, and `doc/images/veena_crg_placed.png` an earlier placement of the top, both drawn the same way.
+The picture is the routed top from `make signoff` at commit 390df82, whose layout is the same as that of the run at 9af583b (the ECO of commit 6c46ef7 and the late stage of 1b042f0). `make layout-images` draws it from the final DEF with `flow/routed_image.py`. Standard cells are coloured by unit, and the four lane tiles, their context macros and the ten slot-store macros are outlined, each macro named by its shape. `doc/images/crg_lane_routed.png` is the lane from the same run, drawn the same way, and `doc/images/veena_crg_placed.png` is an earlier placement of the top, drawn by the placement stage.
 
 ## Targets and results
 
@@ -77,6 +77,7 @@ Other targets:
 | `make late LEVEL=...` | the SLVT twin of the delay cell in front of any register later than 340 ps, on the ECO's database, with no wire changed |
 | `make four-state`, `make scan-shift` | the Icarus reset simulation and the scan shift through every chain |
 | `make reports` | flat timing, the clock report, the cell budgets and the port buffer check |
+| `make layout-images` | pictures of both routed levels from their final DEFs, in `build/images/` |
 | `make signoff` | every level to GDS, `signoff run` on the lane and the top, then the project's own scripts; it takes hours and runs outside CI |
 | `python3 model/crg_model.py --self-test` | the reference model's self-test |
 
