@@ -134,3 +134,4 @@ clean-level:
 
 # Back end, reports, simulations and continuous integration
 include flow/backend.mk flow/reports.mk flow/test.mk flow/signoff.mk flow/ci.mk
+include flow/handoff.mk
