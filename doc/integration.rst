@@ -101,7 +101,7 @@ Of the statement of work's 3% static drop per rail, the block uses 0.5% inside e
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+Run ``make handoff`` to collect these views of the routed block in ``build/handoff``. It checks them against the layout and writes ``MANIFEST.txt``, which gives the size and SHA-256 of each file, the commit, and the stamps of the stage databases that the views come from.
 
 .. list-table::
    :header-rows: 1
@@ -116,11 +116,11 @@ The Makefile builds these views from the routed database.
    * - Liberty timing model
      - one for each corner (SS, TT and FF), each written in a session with that corner alone, with the port timing and the registers' mean clock arrival in its header
    * - netlist
-     - the routed gate-level netlist with scan chains
+     - the routed gate-level netlists of the top and of the lane, with scan chains
    * - SPEF
-     - extracted parasitics, one for each corner
+     - extracted parasitics of the top and of the lane, one for each corner, which are the same at every corner because the kit's extraction rules hold a single RC model
    * - SDC
-     - one for each mode (func and shift)
+     - one for each mode (func and shift) at each corner, in ps, with every port budget counted from the clock pin of the register nearest the mean clock arrival at that corner, which the file's header names
    * - clock report
      - achieved clock arrivals after routing with extracted parasitics, with every macro clock pin against its plan at the slow and fast corners
 

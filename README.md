@@ -77,6 +77,7 @@ Other targets:
 | `make late LEVEL=...` | the SLVT twin of the delay cell in front of any register later than 340 ps, on the ECO's database, with no wire changed |
 | `make four-state`, `make scan-shift` | the Icarus reset simulation and the scan shift through every chain |
 | `make reports` | flat timing, the clock report, the cell budgets and the port buffer check |
+| `make handoff` | the top's hand-off views in `build/handoff` (GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, SDC of each mode and corner, clock arrival report), checked against the layout and listed in `MANIFEST.txt` |
 | `make signoff` | every level to GDS, `signoff run` on the lane and the top, then the project's own scripts; it takes hours and runs outside CI |
 | `python3 model/crg_model.py --self-test` | the reference model's self-test |
 
