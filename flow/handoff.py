@@ -307,7 +307,7 @@ def main():
 
     write_manifest(out, design, [design] + arguments.blocks, arguments.files, missing, errors)
     if errors:
-        print(f"handoff: FAIL, {len(errors)} errors")
+        print(f"handoff: FAIL, {len(errors)} error{'s' if len(errors) > 1 else ''}")
         return 1
     print("handoff: PASS")
     return 0
