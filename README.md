@@ -78,6 +78,7 @@ Other targets:
 | `make four-state`, `make scan-shift` | the Icarus reset simulation and the scan shift through every chain |
 | `make reports` | flat timing, the clock report, the cell budgets and the port buffer check |
 | `make layout-images` | pictures of both routed levels from their final DEFs, in `build/images/` |
+| `make handoff` | the top's hand-off views in `build/handoff` (GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, SDC of each mode and corner, clock arrival report), checked against the layout and listed in `MANIFEST.txt` |
 | `make signoff` | every level to GDS, `signoff run` on the lane and the top, then the project's own scripts; it takes hours and runs outside CI |
 | `python3 model/crg_model.py --self-test` | the reference model's self-test |
 
