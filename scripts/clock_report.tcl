@@ -45,50 +45,73 @@ dict for {clock pins} $latencies {
   puts "$design $corner: $line"
 }
 
-# Compare every macro clock pin with its plan
-# A pin is planned at the mean register arrival of its clock less its shape's internal latency at this corner.
-puts $report [format "\n%-52s %-20s %9s %9s %9s" pin shape planned achieved error]
-set pin_count 0
-set worst 0.0
+# Collect the clock pins of the macros and of the blocks linked from their netlists
+# A block's pin is read at its one load inside the block, the clock input buffer next to the pin, because a
+# hierarchical pin has no timing point of its own.
+set sinks {}
 foreach inst $macros {
   set shape [get_property $inst ref_name]
-  set file [open [view_of $shape]]
-  set header [read $file 2000]
-  close $file
-  if {![regexp {internal latency of ([0-9.]+) ps} $header -> latency]} {
-    error "[view_of $shape] states no internal latency"
-  }
   foreach pin [get_pins -of_objects $inst] {
-    if {![get_property $pin is_clock]} {
-      continue
+    if {[get_property $pin is_clock]} {
+      lappend sinks [list [get_full_name $pin] [lindex [$pin vertices] 0] $shape]
     }
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict size $arrivals]} {
-      error "[get_full_name $pin] has no clock arrival"
-    }
-    dict for {clock corners} $arrivals {
-      set planned [expr {[dict get $means $clock] - $latency}]
-      set achieved [expr {[lindex $corners 1] * 1e12}]
-      set error [expr {$achieved - $planned}]
-      set worst [expr {max($worst, abs($error))}]
-      set line [format "%-52s %-20s %9.1f %9.1f %9.1f" [get_full_name $pin] $shape $planned $achieved $error]
-      if {abs($error) > 25.0} {
-        append line "  MISS"
-        set missed 1
+  }
+}
+foreach block $::env(BLOCKS) {
+  set file [open [view_of $block]]
+  set clock_ports [regexp -all -inline {pin\("([^"]+)"\)\s*\{\s*direction : input;\s*clock : true;} [read $file]]
+  close $file
+  foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $block && is_hierarchical == 1"] {
+    foreach {match port} $clock_ports {
+      set name [get_full_name $inst]/$port
+      set loads {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+          lappend loads $load
+        }
       }
-      puts $report $line
-      puts "$design $corner: $line"
-      incr pin_count
+      if {[llength $loads] != 1} {
+        error "$name has [llength $loads] loads inside [get_full_name $inst], not its clock input buffer alone"
+      }
+      lappend sinks [list $name [lindex [[lindex $loads 0] vertices] 0] $block]
     }
+  }
+}
+
+# Compare every macro and block clock pin with its plan
+# A pin is planned at the mean register arrival of its clock less its shape's internal latency at this corner.
+puts $report [format "\n%-52s %-20s %9s %9s %9s %9s" pin shape latency planned achieved error]
+set pin_count 0
+set worst 0.0
+foreach sink $sinks {
+  lassign $sink name vertex shape
+  set latency [view_latency $shape]
+  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict size $arrivals]} {
+    error "$name has no clock arrival"
+  }
+  dict for {clock corners} $arrivals {
+    set planned [expr {[dict get $means $clock] - $latency}]
+    set achieved [expr {[lindex $corners 1] * 1e12}]
+    set error [expr {$achieved - $planned}]
+    set worst [expr {max($worst, abs($error))}]
+    set line [format "%-52s %-20s %9.1f %9.1f %9.1f %9.1f" $name $shape $latency $planned $achieved $error]
+    if {abs($error) > 25.0} {
+      append line "  MISS"
+      set missed 1
+    }
+    puts $report $line
+    puts "$design $corner: $line"
+    incr pin_count
   }
 }
 if {!$pin_count} {
-  error "no macro of $design has a clock pin"
+  error "no macro or block of $design has a clock pin"
 }
-puts $report [format "\n%d macro clock pins, largest error %.1f ps (limit 25)" $pin_count $worst]
+puts $report [format "\n%d macro and block clock pins, largest error %.1f ps (limit 25)" $pin_count $worst]
 close $report
-puts [format "%s %s: %d macro clock pins, largest error %.1f ps (limit 25); table in %s" $design $corner $pin_count \
-  $worst $out_dir/clock_$corner.txt]
+puts [format "%s %s: %d macro and block clock pins, largest error %.1f ps (limit 25); table in %s" $design $corner \
+  $pin_count $worst $out_dir/clock_$corner.txt]
 if {$missed} {
   puts "$design $corner: FAIL, clock beyond its limits"
   exit 1

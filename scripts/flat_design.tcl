@@ -47,6 +47,18 @@ proc view_of {master} {
   error "no view of $master at $::corner"
 }
 
+# Return the internal clock latency that a macro's or block's view states in its header, in ps
+proc view_latency {master} {
+  set view [view_of $master]
+  set file [open $view]
+  set header [read $file 2000]
+  close $file
+  if {![regexp {internal latency of ([0-9.]+) ps} $header -> latency]} {
+    error "$view states no internal latency"
+  }
+  return $latency
+}
+
 if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
 
   # Read a placed database with its blocks' timing models
