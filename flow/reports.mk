@@ -17,8 +17,8 @@ timer = $(if $(ODB),openroad -no_init -no_splash,sta -no_init -no_splash) -threa
 timer_env = env DESIGN=$(FLAT_DESIGN) THREADS=$(THREADS) OUT_DIR=$(FLAT_DIR) ODB=$(ODB) BLOCKS='$($(FLAT_DESIGN)_BLOCKS)' \
   TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_SPEF=$(LANE_SPEF)
 
-.PHONY: flat-timing clock-report cell-budgets port-buffers reports
-reports: flat-timing clock-report cell-budgets port-buffers
+.PHONY: flat-timing clock-report cell-budgets clock-arrivals port-buffers reports
+reports: flat-timing clock-arrivals port-buffers
 
 # Time the block flat in every mode, one corner and mode a session, and fail after all of them on any miss
 flat-timing:
@@ -41,22 +41,35 @@ flat-timing:
 	exit $$failed
 
 # Report the clock at each corner, a session each
-clock-report:
-	@mkdir -p $(FLAT_DIR)
-	@failed=0; \
-	for corner in SS FF; do \
+clock_sessions = for corner in SS FF; do \
 	  rm -f $(FLAT_DIR)/clock_$$corner.txt; \
 	  echo "clock-report: $(FLAT_DESIGN) at $$corner"; \
 	  $(timer_env) CORNER=$$corner $(timer) scripts/clock_report.tcl 2>&1 \
 	    | tee $(FLAT_DIR)/clock_$$corner.log || failed=1; \
-	done; \
-	exit $$failed
+	done;
+
+clock-report:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; $(clock_sessions) exit $$failed
 
 # Measure hold buffer area and SLVT share of each level and of the block
+budget_session = rm -f $(FLAT_DIR)/cell_budgets.txt; \
+	env LANE_DB=$(LANE_DB) TOP_DB=$(TOP_DB) OUT_FILE=$(FLAT_DIR)/cell_budgets.txt \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/cell_budgets.tcl 2>&1 \
+	  | tee $(FLAT_DIR)/cell_budgets.log || failed=1;
+
 cell-budgets:
 	@mkdir -p $(FLAT_DIR)
-	env LANE_DB=$(LANE_DB) TOP_DB=$(TOP_DB) OUT_FILE=$(FLAT_DIR)/cell_budgets.txt \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/cell_budgets.tcl 2>&1 | tee $(FLAT_DIR)/cell_budgets.log
+	@failed=0; $(budget_session) exit $$failed
+
+# Join both corners' clock pins and registers with the hold buffer share in one table, and fail after writing it
+# on any miss
+clock-arrivals:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/clock_arrivals.txt
+	@failed=0; $(clock_sessions) $(budget_session) \
+	python3 scripts/clock_arrivals.py $(FLAT_DIR) || failed=1; \
+	exit $$failed
 
 # Print the supply feed points of a level's [power] table from its power grid
 .PHONY: power-sources

@@ -13,7 +13,7 @@ signoff:
 	  echo "signoff: $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	for target in flat-timing clock-report cell-budgets port-buffers scan-shift four-state; do \
+	for target in flat-timing clock-arrivals port-buffers scan-shift four-state; do \
 	  echo "signoff: $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
