@@ -133,4 +133,4 @@ clean-level:
 	rm -rf build/$(LEVEL)
 
 # Back end, reports, simulations and continuous integration
-include flow/backend.mk flow/reports.mk flow/test.mk flow/signoff.mk flow/ci.mk
+include flow/backend.mk flow/reports.mk flow/test.mk flow/signoff.mk flow/ci.mk flow/views_check.mk
