@@ -14,8 +14,9 @@ TOP_DB ?= build/veena_crg/final.odb
 LANE_DB ?= build/crg_lane/final.odb
 
 timer = $(if $(ODB),openroad -no_init -no_splash,sta -no_init -no_splash) -threads $(THREADS) -exit
-timer_env = env DESIGN=$(FLAT_DESIGN) THREADS=$(THREADS) OUT_DIR=$(FLAT_DIR) ODB=$(ODB) BLOCKS='$($(FLAT_DESIGN)_BLOCKS)' \
-  TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_SPEF=$(LANE_SPEF)
+timer_env = env DESIGN=$(FLAT_DESIGN) THREADS=$(THREADS) OUT_DIR=$(FLAT_DIR) ODB=$(ODB) MODEL= \
+  BLOCKS='$($(FLAT_DESIGN)_BLOCKS)' TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+  LANE_SPEF=$(LANE_SPEF)
 
 .PHONY: flat-timing clock-report cell-budgets clock-arrivals port-buffers reports
 reports: flat-timing clock-arrivals port-buffers
