@@ -567,7 +567,7 @@ Signals use M1 to M7. The top routes on M2 to M7, and the lanes on M2 to M6, whi
 Power grid
 ----------
 
-Both levels have M8 straps (horizontal) and M9 straps (vertical). An M8 strap 0.2 um wide lies on every rail, on the rail's net, so each net repeats every 0.54 um on M8. The straps follow the rails because the rails are horizontal as well, and a wider strap between them would cover rails of the other net. The stacks from a rail up to M9 pass through its own strap. The M9 straps are 1.6 um wide, and each net repeats every 5.4 um. Over an SRAM the M8 straps continue, and three-cut stacks drop from the M9 straps onto the SRAM's M4 supply pins. Each lane brings its supply out on its own M8 and M9 straps, placed from the lane's origin, so the top's rows and rails must line up with the lanes'.
+Both levels have M8 straps (horizontal) and M9 straps (vertical). An M8 strap 0.2 um wide lies on every rail, on the rail's net, so each net repeats every 0.54 um on M8. The straps follow the rails because the rails are horizontal as well, and a wider strap between them would cover rails of the other net. The stacks from a rail up to M9 pass through its own strap. The M9 straps are 1.6 um wide, and each net repeats every 5.4 um. Over an SRAM the M8 straps continue, and three-cut stacks drop from the M9 straps onto the SRAM's M4 supply pins. Each stack lands on its 96 nm pin with an M4 pad 72 nm tall at the pin's lower edge, because the rule deck forbids an M4 shape whose height is an even multiple of 24 nm, and a level that holds the lane does not draw the lane's macro pins under the pads. Each lane brings its supply out on its own M8 and M9 straps, placed from the lane's origin, so the top's rows and rails must line up with the lanes'.
 
 The first grid had M8 straps of 0.12 um every 3.24 um between the rails, cut over the context macro. On the routed lane's placement with the specification's macro power, an estimate of the drop with the kit's resistances read 43.6 mV worst on VDD for that grid and 4.9 mV for this one (runs/lane-power-grid.rst). The top's grid keeps off the lanes, so the top runs one M9 strap over each of a lane's M9 straps across the whole lane column and the gap between lanes 1 and 2. The chip feeds the block on its M9 straps, and the drop analysis feeds each rail at points on those straps every 40 um in both directions, so no point of the block is more than 20 um from a feed point in x or in y.
 

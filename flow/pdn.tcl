@@ -63,6 +63,83 @@ add_pdn_connect -grid srams -layers {M4 M9} -max_columns 3 -cut_pitch 0.114
 
 pdngen
 
+# Land the SRAM stacks on pads one track shorter than the pin
+# pdngen fills the whole 96 nm height of each M4 supply pin with the stack's pad. The rule deck's M4.W.3 forbids an
+# M4 shape whose height is an even multiple of 24 nm, so such a pad is legal only where the pin is drawn with it,
+# and a level that holds this one as a block does not draw its macros' pins. Each pad keeps the pin's lower edge
+# and ends 24 nm below its upper edge, which leaves the V4 cuts inside it, 12 nm from its top.
+set m4 [[ord::get_db_tech] findLayer M4]
+set track [expr {round(0.024 * $dbu)}]
+
+# Collect the SRAM supply pins whose height is an even number of tracks
+set supply_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      if {$layer eq $m4 && ([$rect dy] / $track) % 2 == 0} {
+        lappend supply_pins [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+}
+
+# Swap the via of every stack on such a pin for a short one
+set short_vias [dict create]
+set shortened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [$via getBottomLayer] ne $m4} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      foreach pin $supply_pins {
+        lassign $pin x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+          continue
+        }
+
+        # Build the short via once for each via and offset from the pin
+        set low [expr {$y0 - $y}]
+        set high [expr {$y1 - $track - $y}]
+        set key [list [$via getName] $low $high]
+        if {![dict exists $short_vias $key]} {
+          set short [odb::dbVia_create $block "[$via getName]_short[dict size $short_vias]"]
+          foreach shape [$via getBoxes] {
+            set layer [$shape getTechLayer]
+            if {$layer eq $m4} {
+              odb::dbBox_create $short $layer [$shape xMin] $low [$shape xMax] $high
+            } else {
+              if {[$layer getType] eq "CUT" && ([$shape yMin] < $low || [$shape yMax] > $high)} {
+                utl::error FLW 6 "[$via getName] has a cut outside the short M4 pad at ($x, $y)"
+              }
+              odb::dbBox_create $short $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+          }
+          dict set short_vias $key $short
+        }
+
+        odb::dbSBox_create $swire [dict get $short_vias $key] $x $y [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr shortened
+        break
+      }
+    }
+  }
+}
+puts "pdn: $shortened stacks land on SRAM supply pins with pads one track short"
+
 # Keep via stacks out of the band in front of each SRAM's signal pins
 # The band was added when detailed routing found no path out of 28 SRAM pins (DRT-0255). Their cause was the
 # macros' half-pitch offset from the M4 tracks, and no run has yet shown whether the band is still needed. It is
