@@ -111,6 +111,8 @@ make signoff, late stage        both       9af583b  sign-off          +4.1      
 make signoff, empty folder      crg_lane   390df82  sign-off          +28.0     0           +10.9      0         0         1,402
 make signoff, empty folder      veena_crg  390df82  sign-off          +4.1      0           +1.7       0         66        7,390
 DRC window draws, seeds 1-4     veena_crg  9af583b  drc only          n/a       n/a         n/a        n/a       0,28,0,0  not read
+lane supply pads, sign-off      crg_lane   b994764  sign-off          +28.0     0           +10.9      0         0         1,402
+top DRC, default, seeds 1-2     veena_crg  b994764  drc only          n/a       n/a         n/a        n/a       0,0,0     not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -131,5 +133,6 @@ Records:
 - runs/top-make-signoff.rst: the whole-block ECO under make with slew repair on the extracted wires, the late bank 0 verdict rows and the stage that swaps their delay cell for its SLVT twin, and the recorded sign-off and ``make signoff`` on the result.
 - runs/make-signoff-empty.rst: the first ``make signoff`` that built every stage of both levels in an empty build folder, with the same layouts and figures as the run before.
 - runs/top-review-draws.rst: why the ECO's first pass reported 4 ps more hold miss than the second, four more draws of the DRC windows, and a second draw of mutants, whose top survivor got a check in the ``core_reset`` test.
+- runs/lane-supply-pads.rst: the lane's supply pads on its context macro pins cut to 72 nm, which cleared the top's M4.W.3 markers in the lanes, the rebuilt lane's sign-off and three DRC draws of the top.
 
 runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's at commit 405311d and the top's from the routed top of 6c46ef7's ECO after the late stage of 1b042f0 (committed as 9af583b). The record check compares later runs with them.
