@@ -56,6 +56,18 @@ proc protect_block_inputs {} {
   puts "repair: $count nets from ports into blocks kept as they are"
 }
 
+# Route signals up to the level's top layer and the clock tree from the plan's layer
+# Power owns M8 and M9, and the lane leaves M7 to the top. The router keeps only the clock nets that drive no
+# register to the clock's layers, so the leaves route like signals.
+proc set_level_routing_layers {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  source flow/$::env(DESIGN)/clock.tcl
+  set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+  set_routing_layers -signal M2-$top_layer -clock [lindex $clock_layers 0]-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+}
+
 # Set wire parasitics from the kit's correlation
 proc set_wire_parasitics {} {
   source $::platform/setRC.tcl

@@ -72,6 +72,7 @@ if {$pass == 1} {
 # once routed, against 320 ps. The setup margin covers sign-off's extraction, which put the rs_bytes inputs 1.3 ps
 # later than this stage's on the trial whole-block reroute.
 remove_fillers
+set_level_routing_layers
 global_route -start_incremental
 protect_block_inputs
 repair_design -slew_margin 20
@@ -105,28 +106,45 @@ foreach inst $held {
   }
 }
 
-# Route the whole block again
-# The detailed router loses the access to some pins when it runs again on a routed database (DRT-1231), also on
-# nets that the ECO left alone. Every signal wire is therefore taken off, and the block is routed globally and in
-# detail as in the route stage, which takes about 90 minutes at the top.
-global_route -end_incremental
-set nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr nets
+# Take the wires off the changed nets, and off the nets that the router cannot take in as routed
+# Every other wire stays, the clock nets' included, so the trimmed arrivals hold. Incremental global routing
+# gives the changed nets their guides, and the others keep those of the route stage.
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_$pass.rpt
+set reroute [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute $net changed
+    }
   }
 }
-puts "eco: [llength $changed] cells changed, $nets nets routed again"
-source flow/$design/clock.tcl
-set tech [[ord::get_db] getTech]
-set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_routing_layers -signal M2-$top_layer -clock [lindex $clock_layers 0]-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt -verbose
+source flow/route_access.tcl
+foreach net [nets_off_access] {
+  if {![dict exists $reroute $net]} {
+    dict set reroute $net access
+  }
+}
+set clock_nets {}
+dict for {net reason} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets "[$net getName] ($reason)"
+  }
+}
+set counts [dict create changed 0 access 0]
+dict for {net reason} $reroute {
+  dict incr counts $reason
+}
+puts "eco: [llength $changed] cells changed; [dict get $counts changed] nets of changed cells and\
+  [dict get $counts access] nets touching a pin outside its access routed again, [llength $clock_nets] of them clock nets"
+foreach name $clock_nets {
+  puts "eco: clock net routed again: $name"
+}
 
-# Route in detail
+# Route the taken nets in detail
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
@@ -138,7 +156,10 @@ check_placement -verbose
 write_db $out_dir/eco.odb
 
 # Time the extracted layout after the change
+# The constraints are read again after extraction, so that the port budgets take their reference register from
+# the routed arrivals.
 extract_corners $out_dir/eco.spef
+read_sdc constraints/$design.flow.sdc
 report_corner_slack $reports/eco_timing.txt
 report_clock_plan $reports/eco_clock.txt [get_name [lindex [all_clocks] 0]]
 set violations 0

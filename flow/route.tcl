@@ -8,19 +8,12 @@ set reports $out_dir/reports
 
 read_db $out_dir/cts.odb
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set ::clock_tree_built 1
 read_sdc constraints/$design.flow.sdc
 set_wire_parasitics
 set_dont_use $dont_use_cells
 
-# Route signals up to the level's top layer and the clock tree from the plan's layer
-# Power owns M8 and M9, and the lane leaves M7 to the top. The router keeps only the clock nets that drive no
-# register to the clock's layers, so the leaves route like signals.
-source flow/$design/clock.tcl
-set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_routing_layers -signal M2-$top_layer -clock [lindex $clock_layers 0]-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_level_routing_layers
 source flow/$design/backend.tcl
 
 # Route globally and stop on overflow
