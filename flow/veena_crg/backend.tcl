@@ -13,10 +13,10 @@ set hold_margin 8
 # strips, and with this step it needed 515,000 um of wire instead of 819,000 and had no overflow.
 set improve_wires 1
 
-# Keep supply via stacks 3 um clear of each SRAM's pin edge
-# Added against DRT-0255 on the SRAM pins, whose cause turned out to be the pins' offset from the M4 tracks.
-# A routing without the band has not been run.
-set macro_pin_clearance 3.0
+# Keep every supply via stack, as the lane does
+# A band clear of stacks in front of each SRAM's pins was added against DRT-0255 on those pins, whose cause
+# turned out to be the pins' offset from the M4 tracks.
+set macro_pin_clearance 0
 
 # Keep the plain grid
 # The top's M9 straps are anchored at the lanes' pins, and the denser grid has not been tried at this level.

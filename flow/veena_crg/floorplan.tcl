@@ -220,8 +220,15 @@ foreach name $lanes {
 place_edge_pins [ports clk rst_n] west [expr {$gap_bottom + $macro_halo}] [expr {$gap_top - $macro_halo}] {M4 M6}
 
 # Put residues on the notch's west edge and the reduced stream on its south edge
+# The stream's control pins and residues stand in the middle of the edge, between the two halves of the data,
+# because every byte's enable and variant mask is decoded from rs_bytes, rs_half, rs_last and rs_seg. In name order
+# rs_bytes stood at the west end and the others at the east end, 130 um apart, and the decode of the byte enables
+# between them set the top's worst setup path.
 place_edge_pins [ports rsd*] east [expr {$notch_y + 2.0}] [expr {$height - $margin - $ring_height}] {M4 M6} $notch_x
-place_edge_pins [ports rs_*] north [expr {$notch_x + 2.0}] [expr {$width - 2.0}] {M5 M7} $notch_y
+set stream_data [ports rs_data*]
+set stream_pins [concat [lrange $stream_data 0 127] [ports rs_bytes* rs_half rs_last rs_seg* rs_valid rs_ready rs_slot*] \
+  [ports rs_residue*] [lrange $stream_data 128 end]]
+place_edge_pins $stream_pins north [expr {$notch_x + 2.0}] [expr {$width - 2.0}] {M5 M7} $notch_y
 
 # Put the completion pins on the south edge under finalize
 place_edge_pins [ports cp_*] south $south_start [expr {$south_start + $finalize_width}] {M5 M7}
