@@ -14,8 +14,12 @@ set_input_delay {*}$core -max 400 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # ingress beat, straight from the top's pins
+# At the fast corner the top's registers, from which the top's ingress budget counts, arrive about 25 ps ahead of
+# a lane's registers, so the beat reaches the lane's pins up to 16.4 ps ahead of the lane's own mean arrival
+# (sign-off's worst hold path of the routed top, ig3_data[50] into lane 3). The lane takes 20 ps of that as its
+# early budget.
 set_input_delay {*}$core -max 650 [get_ports ig_*]
-set_input_delay {*}$core -min 0 [get_ports ig_*]
+set_input_delay {*}$core -min -20 [get_ports ig_*]
 
 # verdicts, residues and events, to top registers
 set_output_delay {*}$core -max 600 [get_ports {vd_* rsd_* ev_*}]

@@ -21,11 +21,11 @@ sdc = ["constraints/crg_lane.shift.sdc"]
 
 # lane port budgets, split from the top's as constraints/crg_lane.budgets.sdc explains
 
-# ingress beat from the top's pins
+# ingress beat from the top's pins, which reaches the lane up to 20 ps before the lane's mean arrival at FF
 [[timing.port]]
 name = "ig_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [-0.020, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
