@@ -26,7 +26,7 @@ The budgets alone do not close it. The globally placed top of 18:01 (``build/vee
 
 The scan-enable and test-mode nets need a balanced buffer tree of their own, built before slew repair (for example with the clock tree builder on those nets, or a placed tree of strong buffers by region), so that repair sees each leaf net alone. That is the next change to the placement script. A placement of the top after the budget change (started 18:11) had not finished detailed placement 30 minutes later and is not counted.
 
-What was not done: no top placement within 50 ps of the period exists at the time of this record, so the issue's placed-timing target for the top is open.
+What was not done: no top placement within 50 ps of the period exists at the time of this record, so the placed-timing target that the flow sets for the top, setup no worse than -50 ps with ideal clocks, is open.
 
 Second placement
 ----------------
