@@ -52,10 +52,20 @@ if {$pass > 1 && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0} {
   exit
 }
 
-# Note each cell's master and place
+# Note each cell's master and place, and each signal net's pins
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_pins $net]
+  }
 }
 
 # Count the cells that the clock trim swapped as changed, so that they are legalized again
@@ -111,6 +121,14 @@ foreach inst $held {
 # gives the changed nets their guides, and the others keep those of the route stage.
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_$pass.rpt
 set reroute [dict create]
+
+# Count a net as changed when its pins changed too, as a pin swap or a removed buffer leaves its cells in place
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && (![dict exists $connections [$net getName]]
+      || [dict get $connections [$net getName]] ne [net_pins $net])} {
+    dict set reroute $net changed
+  }
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
