@@ -34,7 +34,7 @@ The new ``flow/eco.tcl`` ran its first pass outside make on the same trimmed dat
     route_access: 2022 routed nets touch a pin outside the workers of its access points
     eco: 229 cells changed; 449 nets of changed cells and 2022 nets touching a pin outside its access routed again, 52 of them clock nets
 
-Of the 51,903 routed nets, 2,471 were routed again. The 52 clock nets are the 20 nets of the trimmed macro chains, which the trim's swapped cells need, and 32 leaf or lane clock nets that touch a pin outside its access. Detailed routing came down to no violation in 25 minutes, against about 80 for the whole-block reroute, at a peak of 23.6 GB:
+Of the 51,903 routed nets, 2,471 were routed again. Setup repair swapped the pins of one cell in this pass, whose two nets kept their wires, because the trial compared cells and not connections. The committed ECO also routes again every net whose pins changed, which gave 451 nets of changed cells on the same database. The 52 clock nets are the 20 nets of the trimmed macro chains, which the trim's swapped cells need, and 32 leaf or lane clock nets that touch a pin outside its access. Detailed routing came down to no violation in 25 minutes, against about 80 for the whole-block reroute, at a peak of 23.6 GB:
 
 =========  ==========
 Iteration  Violations
