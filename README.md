@@ -73,13 +73,15 @@ Other targets:
 | `make lane-backend` | the lane's clock tree, routing, GDS and routed views |
 | `make block-views LEVEL=veena_crg` | the top's abstract (blocked over the L, the notch free) and its SS, TT and FF timing models, after its GDS |
 | `make trim LEVEL=...` | the clock trim of the delay cells in front of the macro and lane clock pins, on a level's routed database |
-| `make eco LEVEL=...` | the timing ECO after the trim, which routes the whole block again, in two passes (the second only while hold misses; the lane's database is passed on unchanged) |
+| `make eco LEVEL=...` | the timing ECO after the trim, which routes again only the nets that it changed and those that touch a pin outside its access points, in two passes (the second only while hold misses; the lane's database is passed on unchanged) |
 | `make late LEVEL=...` | the SLVT twin of the delay cell in front of any register later than 340 ps, on the ECO's database, with no wire changed |
 | `make four-state`, `make scan-shift` | the Icarus reset simulation and the scan shift through every chain |
-| `make reports` | flat timing, the clock report, the cell budgets and the port buffer check |
+| `make reports` | flat timing, the clock arrival report and the port buffer check |
+| `make clock-arrivals` | every macro and lane clock pin against its plan at SS and FF, the registers' insertion and skew, and the hold buffer share, flat over both routed levels, in `build/flat/clock_arrivals.txt` (copied to doc/clock_arrivals.rst) |
+| `make check-views` | the top's timing model against flat timing by port group, its abstract against the GDS and DEF, and the netlist and GDS against sign-off's LVS |
 | `make layout-images` | pictures of both routed levels from their final DEFs, in `build/images/` |
 | `make handoff` | the top's hand-off views in `build/handoff` (GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, SDC of each mode and corner, clock arrival report), checked against the layout and listed in `MANIFEST.txt` |
 | `make signoff` | every level to GDS, `signoff run` on the lane and the top, then the project's own scripts; it takes hours and runs outside CI |
 | `python3 model/crg_model.py --self-test` | the reference model's self-test |
 
-Documents: doc/specification.rst (the plan), doc/interface.rst (ports and registers), doc/design_review.rst, doc/integration.rst. Runs: runs/index.rst.
+Documents: doc/specification.rst (the plan), doc/interface.rst (ports and registers), doc/design_review.rst, doc/integration.rst, doc/clock_arrivals.rst. Runs: runs/index.rst.
