@@ -54,13 +54,15 @@ report_corner_slack $reports/late_before_timing.txt
 lassign [clock_figures $clock $reports/late_before_clock.txt] setup hold pin_error
 puts "late: before\n[exec cat $reports/late_before_timing.txt $reports/late_before_clock.txt]"
 
-# Swap the delay cell in front of the latest registers for its SLVT twin
-# Each whole-block routing of the ECO moves register arrivals by a few ps, and one left bank 0's gated verdict rows
-# at 352.2 ps against the 350 ps insertion limit. The twin has the same footprint and pins, so every routed wire
-# stays and nothing is routed again. A swap is undone where it costs setup or hold below zero or moves a macro
-# pin beyond 25 ps of its plan.
+# Swap the delay cell in front of any register over the insertion limit for its SLVT twin
+# A whole-block routing of the ECO once left bank 0's gated verdict rows at 352.2 ps against the 350 ps limit. The
+# twin has the same footprint and pins, so every routed wire stays and nothing is routed again. A swap is undone
+# where it costs setup or hold below zero or moves a macro pin beyond 25 ps of its plan. Registers under the limit
+# are left alone, because each swap takes its tap's registers earlier and spends hold on the paths they launch.
+# With a 10 ps margin the stage took four taps of the rebuilt top from 347.2 to 339.2 ps and its hold at the fast
+# corner from 7.3 to 5.3 ps.
 set limit 350.0
-set margin 10.0
+set margin 0.0
 set swapped {}
 while 1 {
   lassign [::clock_arrival::measure $clock] name registers means
