@@ -113,6 +113,14 @@ make signoff, empty folder      veena_crg  390df82  sign-off          +4.1      
 DRC window draws, seeds 1-4     veena_crg  9af583b  drc only          n/a       n/a         n/a        n/a       0,28,0,0  not read
 lane supply pads, sign-off      crg_lane   b994764  sign-off          +28.0     0           +10.9      0         0         1,402
 top DRC, default, seeds 1-2     veena_crg  b994764  drc only          n/a       n/a         n/a        n/a       0,0,0     not read
+router again, unchanged top     veena_crg  9af583b  route, stopped    n/a       n/a         n/a        n/a       DRT-1231  not read
+incremental ECO, trial pass     veena_crg  6e3504f  ECO, routed       +9.7      0           -1.8       0         0 router  not read
+top placement, controls west    veena_crg  none     placement         -9.6      -9.6        33.5       n/a       n/a       not read
+top placement, controls middle  veena_crg  49cf7b9  placement         +2.8      0           18.4       n/a       n/a       not read
+rebuild, lane sign-off          crg_lane   8ab4628  sign-off          +23.3     0           +11.3      0         0         1,431
+rebuild, top routed             veena_crg  aa8da00  route             +1.0      0           -6.1       0         0 router  not read
+rebuild, top ECO                veena_crg  aa8da00  ECO, routed       +2.3      0           +7.3       0         0 router  not read
+rebuild, top sign-off           veena_crg  8ab4628  sign-off          +2.3      0           +7.3       0         0         7,369
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -133,6 +141,8 @@ Records:
 - runs/top-make-signoff.rst: the whole-block ECO under make with slew repair on the extracted wires, the late bank 0 verdict rows and the stage that swaps their delay cell for its SLVT twin, and the recorded sign-off and ``make signoff`` on the result.
 - runs/make-signoff-empty.rst: the first ``make signoff`` that built every stage of both levels in an empty build folder, with the same layouts and figures as the run before.
 - runs/top-review-draws.rst: why the ECO's first pass reported 4 ps more hold miss than the second, four more draws of the DRC windows, and a second draw of mutants, whose top survivor got a check in the ``core_reset`` test.
+- runs/top-eco-access.rst: the cause of the router's DRT-1231 stop on a routed database, and the ECO that routes only the changed nets and those that touch a pin outside its access points.
+- runs/top-rebuild.rst: both levels built again with the lane's early input budget, the reduced stream's control pins in the middle of the notch's edge, no SRAM pin band, the incremental ECO and the late stage only over the limit, with sign-off and the project's scripts on the result.
 - runs/lane-supply-pads.rst: the lane's supply pads on its context macro pins cut to 72 nm, which cleared the top's M4.W.3 markers in the lanes, the rebuilt lane's sign-off and three DRC draws of the top.
 
-runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's at commit 405311d and the top's from the routed top of 6c46ef7's ECO after the late stage of 1b042f0 (committed as 9af583b). The record check compares later runs with them.
+runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: both levels' from the rebuild of runs/top-rebuild.rst at commit 8ab4628. The record check compares later runs with them.

@@ -4,9 +4,9 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after routing](doc/images/veena_crg_routed.png)
 
-The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). `make signoff` at commit 390df82, in a new clone with an empty build folder, builds both levels from synthesis to GDS in 4 hours 53 minutes, signs off the lane (SIGNOFF PASS, 27 checks) and gives the top SIGNOFF OPEN with 27 checks passed, and every script of the project passes on both levels (runs/make-signoff-empty.rst). Its layouts, netlists and figures are the same as those of the earlier run at 9af583b (runs/top-make-signoff.rst). Setup passes at +4.1 ps and hold at +1.7 ps, the flat clock report measures 339.3 ps of insertion and 60.2 ps of skew with every macro and lane clock pin within 18.5 ps of its plan, and routing, LVS and drop pass. What stays open at the top are two faults of the command, each with a stand-in: its drc check reads 66 M4.W.3 markers inside lane 2 (and the same pads in lane 0 in another draw of its windows), because it draws the top's own macro pins but not the lane's context macro pins, and its port_buffers check takes a lane's pin as logic. `signoff/pending` lists both with their reasons.
+The design is **not signed off**. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze). Both levels were last built again at commit 8ab4628 with the closure fixes of runs/top-rebuild.rst: the lane's supply pads redrawn and its early input budget matched to the top, the reduced stream's control pins moved to the middle of the notch's edge, the SRAM pin band removed, and an ECO that routes only the nets it changes. On that build the lane gives SIGNOFF PASS (29 checks) and the top SIGNOFF OPEN with 29 checks passed and one open item, a fault of the command: its port_buffers check takes a lane's pin as logic, and `make port-buffers` stands in. Setup passes at +2.3 ps and hold at +7.3 ps, the flat clock report measures 347.2 ps of insertion and 42.3 ps of skew with every macro and lane clock pin within 18.3 ps of its plan, and drc, routing, LVS and drop pass. Every project script that `make signoff` runs passes. `make signoff` itself has not yet been run from an empty folder on this commit; the last such run, at 390df82, built the layout before these fixes (runs/make-signoff-empty.rst).
 
-The picture is the routed top from `make signoff` at commit 390df82, whose layout is the same as that of the run at 9af583b (the ECO of commit 6c46ef7 and the late stage of 1b042f0). `make layout-images` draws it from the final DEF with `flow/routed_image.py`. Standard cells are coloured by unit, and the four lane tiles, their context macros and the ten slot-store macros are outlined, each macro named by its shape. `doc/images/crg_lane_routed.png` is the lane from the same run, drawn the same way, and `doc/images/veena_crg_placed.png` is an earlier placement of the top, drawn by the placement stage.
+The picture is the routed top of the rebuild at commit 8ab4628 (runs/top-rebuild.rst), drawn by `make layout-images` from the final DEF with `flow/routed_image.py`. Standard cells are coloured by unit, and the four lane tiles, their context macros and the ten slot-store macros are outlined, each macro named by its shape. `doc/images/crg_lane_routed.png` is the lane of the same build, drawn the same way, and `doc/images/veena_crg_placed.png` is an earlier placement of the top, drawn by the placement stage.
 
 ## Targets and results
 
@@ -17,42 +17,44 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Segment interval (sustained workload) | at most 2.0 cycles | 2 | `signoff run --only lock,design,bench,mutants,coverage` in `make ci` from a clean checkout | 4af21a0 |
 | Completion latency | at most 18 cycles | 15 | same | 4af21a0 |
 | Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
-| Mutants caught | bars of the limits | passes at the top with survivors 8, 11 and 20, and in the lane's whole run with survivors 20 and 102; a second draw (`--seed 7`) catches 30 of 30 and 20 of 20 at the top and 28 of 30 and 19 of 20 in the lane | top: `make ci`; lane: `make signoff`; second draw: `signoff run --only mutants --seed 7` | 7c52ba0; 390df82; d15f1d8 |
+| Mutants caught | bars of the limits | top 27 of 30 and 20 of 20 (survivors 8, 11 and 20), lane 29 of 30 and 19 of 20 (survivors 20 and 102); a second draw (`--seed 7`) catches 30 of 30 and 20 of 20 at the top and 28 of 30 and 19 of 20 in the lane | `signoff run` on the rebuild; second draw: `signoff run --only mutants --seed 7` | 8ab4628; d15f1d8 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
-| CI wall time | aim 20 minutes | 192 s, passing | `.ci/run` from a clean clone with an empty HOME | 777fd14 |
+| CI wall time | aim 20 minutes | 217 s, passing | `.ci/run` from a clean clone with an empty HOME | fb71757 |
 | Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
-| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +28.0 ps | `signoff run signoff/crg_lane.toml` in `make signoff` (SIGNOFF PASS) | 390df82 |
-| Lane hold at FF | slack at least 0 | +10.9 ps | same | same |
-| Lane clock insertion / skew | 350 ps / 80 ps | 182.5 ps max, 171.8 ps mean / 21.8 ps at SS | flow report of the routed lane (route_clock.txt) | a6fd5cf |
-| Lane context macro clock pins | within 25 ps of plan | 15.6 ps | same | same |
-| Lane static IR drop | 0.5% | 0.413% | `signoff run signoff/crg_lane.toml` in `make signoff` (SIGNOFF PASS) | 390df82 |
+| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +23.3 ps | `signoff run signoff/crg_lane.toml` on the rebuild (SIGNOFF PASS, recorded) | 8ab4628 |
+| Lane hold at FF | slack at least 0 | +11.3 ps, with the ingress inputs held to the -20 ps early budget that the top presents | same | same |
+| Lane clock insertion / skew | 350 ps / 80 ps | 183.0 ps max, 172.2 ps mean / 21.1 ps at SS | flow report of the routed lane (final_clock.txt) | 8ab4628 |
+| Lane context macro clock pins | within 25 ps of plan | 15.4 ps | same | same |
+| Lane static IR drop | 0.5% | 0.414% | `signoff run signoff/crg_lane.toml` on the rebuild | 8ab4628 |
 | Lane DRC | no class beyond a stock block's | passes, markers in stock classes only | same | same |
-| Top setup at placement, SS | no worse than -50 ps | -27.0 ps (ideal clocks, estimate; +5.1 ps after the clock tree's repair) | `make place LEVEL=veena_crg`, place_timing.txt | 973475f |
-| Top floorplan and scan targets | scripts/check_floorplan.tcl | 27 of 27 pass, chains at most 665 flops | `make check-floorplan LEVEL=veena_crg` | 4af21a0 |
-| Scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains of the top and 2 of the lane on the routed netlists, pass; four-state pass | `make scan-shift`, `make four-state` in `make signoff` | 390df82 |
-| Top clock insertion / skew at SS | 350 ps / 80 ps | 339.3 ps max, 315.6 ps mean / 60.2 ps, measured flat over 9,968 registers (FF: 204.9 / 34.3 ps) | `make clock-report` in `make signoff` | 390df82 |
-| Top macro and lane clock pins | within 25 ps of plan | 18.5 ps at SS, 13.2 ps at FF, 18 pins, passes | same | same |
-| Top global routing | no overflow | 0 overflow, 487,655 um; setup -6.5 ps at SS and hold -1.5 ps at FF after repair (estimate) | `make route LEVEL=veena_crg` in `make signoff` | 390df82 |
-| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +4.1 ps; flat timing +5.3 ps | `signoff run signoff/veena_crg.toml` in `make signoff` (SIGNOFF OPEN), `make flat-timing` | 390df82 |
-| Top hold at FF | slack at least 0 | +1.7 ps; flat timing +1.8 ps | same | same |
-| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; 66 DRC markers of M4.W.3 inside lane 2, on 103 of 512 windows, where the check leaves out the lane's context macro pins (tool row); four more draws of about 180 windows together found the same pads in lane 0 and nothing else | same | same |
-| Top static IR drop | 2.5% | 1.39% | same | same |
+| Top setup at placement, SS | no worse than -50 ps | +2.8 ps (ideal clocks, estimate) | `make place LEVEL=veena_crg`, place_timing.txt | 8ab4628 |
+| Top floorplan and scan targets | scripts/check_floorplan.tcl | 26 of 27 pass; fails routing/lane_m7 (the lane abstract blocks 9.61% of its M7, at most 5%); 16 chains | `make check-floorplan LEVEL=veena_crg` | 8ab4628 |
+| Scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains of the top and 2 of the lane on the routed netlists, pass; four-state pass | `make scan-shift`, `make four-state` | 8ab4628 |
+| Top clock insertion / skew at SS | 350 ps / 80 ps | 347.2 ps max, 324.9 ps mean / 42.3 ps, measured flat over 9,968 registers (FF: 213.7 / 32.7 ps) | `make clock-arrivals` (doc/clock_arrivals.rst) | 8ab4628 |
+| Top macro and lane clock pins | within 25 ps of plan | 18.3 ps at SS, 5.7 ps at FF, 22 pins, passes | same | same |
+| Top global routing | no overflow | 0 overflow, 483,625 um, without the SRAM pin band; setup +8.3 ps and hold +5.3 ps after repair (estimate) | `make route LEVEL=veena_crg` | 8ab4628 |
+| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +2.3 ps (bank 2's 256x64 macro into its 256x34 macro, an estimate on the generated macro views); flat timing +2.3 ps | `signoff run signoff/veena_crg.toml` on the rebuild (SIGNOFF OPEN on the port_buffers tool row), `make flat-timing` | 8ab4628 |
+| Top hold at FF | slack at least 0 | +7.3 ps; flat timing +7.3 ps | same | same |
+| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; drc passes on the default draw of 103 of 512 windows; further draws in runs/top-drc-windows.rst | same | same |
+| Top static IR drop | 2.5% | 1.30% VDD, 0.66% VSS | same | same |
 | Top LVS | clean | pass (0 shorts, 0 opens) | same | same |
-| Hold buffers and SLVT share (block) | under 10% / at most 25% | 2.70% (lane 4.20%, top 1.56%) / one cell | `make cell-budgets` in `make signoff` | same |
+| Hold buffers and SLVT share (block) | under 10% / at most 25% | 3.66% (lane 6.14%, top 1.74%) / none | `make clock-arrivals` | 8ab4628 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off, and the top's floorplan, placement, scan chains, clock tree, routing, timing ECO and GDS, with setup, hold, slews, clock insertion, skew, macro clock pins, LVS and drop within their limits in `make signoff`.
+Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, both levels' layouts from synthesis to GDS and views, the lane's sign-off, and at the top setup, hold, slews, clock insertion, skew, macro clock pins, drc, LVS and drop within their limits in sign-off and the project's scripts (runs/top-rebuild.rst). The top's drc no longer finds the lane's supply pads (runs/lane-supply-pads.rst), and the ECO routes only the nets that it changes, after the cause of the router's DRT-1231 stop was found (runs/top-eco-access.rst). The hand-off views are built by `make handoff`, the clock arrival report by `make clock-arrivals`, and `make check-views` holds the views to the layout.
 
 Open:
-- 66 DRC markers of M4.W.3 lie inside lane 2. They are the M4 pads of the lane's supply stacks on its context macro's 96 nm supply pins, which the top's check does not draw, while it draws the pins of the top's own macros. The lane's own run draws them and passes drc, and stands in. Four more draws of the check's windows (`--seed 1` to `4`, about 180 of the 512 windows together) found the same pads in lane 0 and no other rule broken. The windows that no draw reached were not checked.
-- Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels.
-- The top's detailed router stops with `DRT-1231` (a pin without an access point) when it runs again on a routed database, also on pins that the ECO did not touch. The cause was not found. The ECO therefore takes the wires off every signal net and routes the whole block again, which takes about 80 minutes a pass, and it routes the clock nets again too, so the register arrivals move by a few ps each time. The late stage (`flow/clock_late.tcl`) takes back what that costs the latest registers.
-- The ECO's first pass closes with a report that times the input ports from the reference register of the route stage's clock arrivals, because the port budgets take it when the constraints are read, before the reroute moves the arrivals. Its -4.1 ps of hold at FF was therefore 4.0 ps pessimistic. The second pass, which reads the constraints after the new parasitics, ran for a real miss of 0.1 ps (runs/top-review-draws.rst). Reading the constraints again before the first pass's report changes only that report, and waits for the next change to the ECO.
-- The top's margins are small: setup +4.1 ps at SS and hold +1.7 ps at FF in sign-off.
-- Mutant survivors without a test: top 8 (a queue entry's clock gate clock inverted), 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. Entry 6 would have to be read at the edge that writes it, which needs 16 waiting records and a write, and the credit rule never allows that. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The mutation check was run again on both levels on the current synthesized netlists, with the same survivors. A second draw (`--seed 7`) left survivor 110 at the top, a lost reset of one verdict row, which the `core_reset` test now catches, and lane survivors 9, 17 and 106, which the same kind of reasoning finds not observable (runs/top-review-draws.rst).
+- Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels of the rebuild. This `tool:` row is the top's only open sign-off item.
+- `make signoff` has not been run from an empty build folder on the rebuild's commit, and `make handoff` has not been run on the rebuilt layout. Release 1.0 is not made.
+- Each draw of the top's drc checks 103 of the die's 512 windows of 9.79 um. The draws on the rebuilt layout and the windows that they reached are listed in runs/top-drc-windows.rst. The windows that no draw reached were not checked.
+- The top's setup margin is +2.3 ps, on a path between bank 2's two macros whose figure rests on the generated macro views. The ECO's repair had taken it to +7.0 ps before the new routes near it moved it back.
+- `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks. The stacks came with the lane's denser grid, after the check last passed at 4af21a0.
+- `make check-views` found the top's timing model 3 to 8 ps optimistic on input setup under the budgets' driver, 48.5 ps on `scan_in[7]` at SS, and without the early clock-to-output (doc/integration.rst, section on the timing model's limits). The models are written with ideal input slew.
+- The route stage's closing report reads its constraints before extraction, so its hold figures rest on the wrong reference register. The ECO and finish stages read them again after extraction.
+- Top mutant survivor 8 now names a verdict row's clock gate clock inverted (`g_bank[0]`, row 0), where the earlier netlist's survivor 8 was a queue entry's gate. It has not been worked through.
+- Mutant survivors without a test: top 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each of these was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The rebuild's sign-off runs left survivors 8, 11 and 20 at the top and 20 and 102 in the lane. A second draw (`--seed 7`) left survivor 110 at the top, a lost reset of one verdict row, which the `core_reset` test now catches, and lane survivors 9, 17 and 106, which the same kind of reasoning finds not observable (runs/top-review-draws.rst).
 - By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`. They stay in the frozen RTL, and no simulation beyond the mutation check has shown it.
-- The SRAM pin band in the top's grid was added against a routing fault whose cause turned out to be elsewhere, and no routing without it has been run.
 
 ## Using the repository
 
