@@ -3,7 +3,7 @@ Veena-CRG integration notes
 
 Veena-CRG regenerates the invariant CRC of one reduction slice, and you place it sixteen times, once for each slice. Each copy has 1,280 output slots and contains 14 SRAM macros, a 64x64 register file in each of its four ingress lanes and five 256x34 and five 256x64 macros in its slot store. Its outline is an L, a box of 313.20 x 156.60 um whose north-east quarter (x 156.60 to 313.20, y 78.30 to 156.60) is notched for the reduction unit's operand buffer, so the block covers 36,785 um\ :sup:`2` (Veena-CRG specification, sections Floorplan and RTL freeze).
 
-The block is not signed off. The figures in these notes come from the last whole build, ``make signoff`` at commit 390df82 (run record *Whole build from an empty folder*), unless they name another source. Section Sign-off state gives what is still open.
+The block is not signed off. The figures in these notes come from the last build of both levels, at commit 8ab4628 (run record *Rebuild of both levels with the closure fixes*), unless they name another source. Section Sign-off state gives what is still open.
 
 Outline and abstract
 --------------------
@@ -181,34 +181,34 @@ The figures below are timed flat on both levels' routed netlists with sign-off's
      - FF
    * - ``clk`` registers, earliest arrival
      -
-     - 279.1
-     - 170.6
+     - 304.9
+     - 181.0
    * - ``clk`` registers, mean arrival
      -
-     - 315.6
-     - 188.1
+     - 324.9
+     - 194.9
    * - ``clk`` insertion delay (latest register)
      - 350
-     - 339.3
-     - 204.9
+     - 347.2
+     - 213.7
    * - ``clk`` register skew (9,968 registers)
      - 80
-     - 60.2
-     - 34.3
+     - 42.3
+     - 32.7
    * - port registers, furthest from the mean
      - 50
-     - 22.1
-     - 16.4
+     - 19.2
+     - 12.2
    * - macro and lane clock pins, furthest from plan (22 pins)
      - 25
-     - 18.5
-     - 13.2
+     - 18.3
+     - 5.7
    * - ``ring_clk`` registers, mean arrival and insertion delay
      -
-     - 118.5 and 120.0
-     - 65.9 and 67.4
+     - 118.4 and 120.9
+     - 65.9 and 68.5
 
-Every port budget counts from the mean register arrival of its clock. When the chip gives the block's clock pin the same arrival as a neighbour's, a neighbour register clocked at 350 ps is 34.4 ps later than the block's mean at SS, and you must count that difference when you check the neighbour's side of each budget.
+Every port budget counts from the mean register arrival of its clock. When the chip gives the block's clock pin the same arrival as a neighbour's, a neighbour register clocked at 350 ps is 25.1 ps later than the block's mean at SS, and you must count that difference when you check the neighbour's side of each budget.
 
 ``ring_clk`` enters on the north edge with the ring ports. It runs at 100 MHz, asynchronous to ``clk``. The ring crossing's recovery after a core reset is timed for ``clk`` at ten times ``ring_clk`` (Veena-CRG specification, section Register ring), so you must keep both clocks at their stated frequencies.
 
@@ -322,7 +322,7 @@ The block is one node of the daisy-chained register ring. Connect ``rg_in_valid`
 Scan
 ----
 
-The block has 16 scan chains, with ``scan_in`` and ``scan_out`` on the north edge. Each chain holds one clock domain. Chains 0 to 7 run through the lanes, lane *n* on chains 2 *n* and 2 *n* + 1, and each also carries top core flops placed near its lane. Every scan flop inverts the chain, so a bit reaches ``scan_out`` inverted when the chain has an odd number of flops. The lengths below come from the chain trace of the routed netlists in ``make signoff`` at 390df82, which found 10,090 flops on the 16 chains.
+The block has 16 scan chains, with ``scan_in`` and ``scan_out`` on the north edge. Each chain holds one clock domain. Chains 0 to 7 run through the lanes, lane *n* on chains 2 *n* and 2 *n* + 1, and each also carries top core flops placed near its lane. Every scan flop inverts the chain, so a bit reaches ``scan_out`` inverted when the chain has an odd number of flops. The lengths below come from the chain trace of the routed netlists of the rebuild at 8ab4628, which found 10,090 flops on the 16 chains, as at 390df82.
 
 .. list-table::
    :header-rows: 1
@@ -368,15 +368,15 @@ The Veena-CRG statement of work allows 3% of static drop per rail. A lane's drop
      - VSS
    * - lane drop
      - 0.5%
-     - 0.413% (2.89 mV)
-     - 0.394%
+     - 0.414% (2.90 mV)
+     - 0.395%
    * - top drop
      - 2.5%
-     - 1.39% (9.70 mV)
-     - 0.98%
+     - 1.30% (9.09 mV)
+     - 0.66%
    * - power of the block, four lanes included
      -
-     - 48.8 mW
+     - 49.3 mW
      -
 
 Sign-off state
@@ -398,12 +398,12 @@ The table gives the verdict and the worst slack of each level's sign-off run. Th
      - SIGNOFF OPEN
    * - setup slack, func, SS (ps)
      - at least 0
-     - +28.0
-     - +4.1 (flat +5.3)
+     - +23.3
+     - +2.3 (flat +2.3)
    * - hold slack, FF (ps)
      - at least 0
-     - +10.9
-     - +1.7 (flat +1.8)
+     - +11.3
+     - +7.3 (flat +7.3)
 
 The open item at the top is a fault of the sign-off command. Its port_buffers check takes a lane's pin as logic, so it counts the ports that run straight into the lanes (1,134 ports) as unbuffered, although each lane buffers its inputs at its pins. ``make port-buffers`` stands in and passes on both routed levels. The lane's 72 nm supply pads leave no M4.W.3 marker in the top's drc (run record *Lane supply pads on the context macro pins*).
 

@@ -562,7 +562,7 @@ The west edge is the congested one. A lane's 282 pins alternate between M4 and M
 Routing layers
 --------------
 
-Signals use M1 to M7. The top routes on M2 to M7, and the lanes on M2 to M6, which leaves M7 over the lanes to the top for the clock trunk, reset and feedthroughs. Power uses only M8 and M9, with the M1 and M2 rails below them (DR-8). Stacked vias join the straps to the rails and to the macros' M4 supply pins, and no supply strap runs on M3 to M7. The top keeps every stack in front of its SRAMs' signal pins, as the lane does. An earlier band clear of stacks there (3 um outside the pin edge and 1 um inside it) was added against a routing fault whose cause turned out to be the SRAMs' offset from the M4 tracks. It was removed in the rebuild recorded in runs/top-rebuild.rst, whose routing shows whether the SRAM pins route without it. M7 is vertical in the kit, so the clock trunk's horizontal runs use M6 in the gap between lane 1 and lane 2 and in the top's own area.
+Signals use M1 to M7. The top routes on M2 to M7, and the lanes on M2 to M6, which leaves M7 over the lanes to the top for the clock trunk, reset and feedthroughs. Power uses only M8 and M9, with the M1 and M2 rails below them (DR-8). Stacked vias join the straps to the rails and to the macros' M4 supply pins, and no supply strap runs on M3 to M7. The top keeps every stack in front of its SRAMs' signal pins, as the lane does. An earlier band clear of stacks there (3 um outside the pin edge and 1 um inside it) was added against a routing fault whose cause turned out to be the SRAMs' offset from the M4 tracks. It was removed, and the rebuilt top routed without a violation and with no global routing overflow (runs/top-rebuild.rst). M7 is vertical in the kit, so the clock trunk's horizontal runs use M6 in the gap between lane 1 and lane 2 and in the top's own area.
 
 Power grid
 ----------
