@@ -54,7 +54,7 @@ build/%/trim.odb: build/%/trim.stamp
 	$(call run,env TIMING_ECO=$($*_ECO) $(call openroad,clock_trim),trim)
 
 # Timing ECO
-build/%/eco.stamp: build/%/route.odb build/%/trim.odb flow/eco.tcl flow/%/clock.tcl flow/%/backend.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \
+build/%/eco.stamp: build/%/route.odb build/%/trim.odb flow/eco.tcl flow/route_access.tcl flow/%/clock.tcl flow/%/backend.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \
     $$(call routed_views,$$*) FORCE
 	$(call stamp,$(THREADS) $(ROUTE_THREADS) $(ALLOW_SLVT) $($*_ECO))
 

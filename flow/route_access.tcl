@@ -1,11 +1,4 @@
-# Routed nets that the incremental detailed router cannot take in
-#
-# In its first three iterations on a routed database the detailed router works every worker in incremental mode.
-# A worker then takes in each pin that a routed wire of its net touches inside the worker, and stops with DRT-1231
-# when none of that pin's access points lies inside the worker too. The route stage leaves such wires where it
-# reached a long pin, such as the scan flops' SE bar, at the far end from its access points, and where a wire ends
-# exactly on a worker boundary. The wires of these nets are taken off before the router runs, so that it routes
-# them again from their guides.
+# Routed nets that the incremental router cannot take in
 
 # Return the workers of one axis that hold a coordinate, for the router's first three iterations
 # A worker covers seven global routing cells, from the iteration's offset, and its edges belong to both sides.
@@ -130,6 +123,12 @@ proc route_access_missed {pin wire_points runs points} {
   return 0
 }
 
+# Return the routed nets whose wires touch a pin outside the workers of its access points
+# In its first three iterations on a routed database the detailed router works every worker in incremental mode.
+# A worker then takes in each pin that a routed wire of its net touches inside the worker, and stops with DRT-1231
+# when none of that pin's access points lies inside the worker too. The route stage leaves such wires where it
+# reached a long pin, such as the scan flops' SE bar, at the far end from its access points, and where a wire ends
+# exactly on a worker boundary. The ECO takes the wires off these nets, so that the router routes them again.
 proc nets_off_access {} {
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
