@@ -147,6 +147,26 @@ ECO run time                        2 x about 80 min   30 min, one pass
 
 The setup margin is smaller than before. The path lies between bank 2's two macros, through the read-modify-write merge, and its figure rests on the generated macro views, so it is an estimate. The ECO's repair had taken it to +7.0 ps, and the new routes of the nets near it gave 4.7 ps back. No repair ran after the reroute.
 
+Hand-off views
+--------------
+
+``make handoff`` on the rebuilt layout built the top's abstract and its SS, TT and FF timing models, ran ``make clock-arrivals``, wrote the constraints of both modes at each corner, and passed its checks::
+
+    handoff: gds: 4 instances of crg_lane, each 86.832 x 35.640 um
+    handoff: lef: 13 of 13 layers inside the outline, notch (156.6,78.3;313.2,156.6)
+    handoff: lef: 1601 pins against 1601 in the layout, 0 differ
+    handoff: liberty: 292 of 292 clock arcs slower at SS than at TT and at TT than at FF, slowest cell_fall of clk to scan_out[13] at 799.2, 573.2, 444.3 ps
+    handoff: wrote build/handoff/MANIFEST.txt (20 files)
+    handoff: PASS
+
+The manifest names commit 7c70821, clean, and the stage databases that the views come from.
+
+``make check-views`` then failed 15 of its 61 items, all on the timing model, as on the build of 390df82. The abstract, layout and LVS items passed. The model, written with ideal input slew, reads input setup 5.6 to 8.1 ps optimistic under the budgets' driver (ingress, reduced stream, ``cp_ready``), 46.5 ps on ``scan_in[6]`` at SS, and gives no early clock-to-output, so outputs change up to 33 ps before the model's figure::
+
+    views: timing/SS/ingress/setup: FAIL, 1128 ports, worst ig3_bytes[0] (clk) model -114.7 ps, flat -106.5 ps, margin -8.12 ps (at least -5)
+    views: timing/SS/test/setup: FAIL, 18 ports, worst scan_in[6] (clk) model -83.3 ps, flat -36.9 ps, margin -46.45 ps (at least -5)
+    views: timing/SS/completion/early_output: FAIL, 48 ports, worst cp_crc[5] (clk) model 462.8 ps, flat 432.6 ps, margin -30.22 ps (at least -5)
+
 What was not run or is open
 ---------------------------
 
