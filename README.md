@@ -76,7 +76,7 @@ Other targets:
 | `make block-views LEVEL=veena_crg` | the top's abstract (blocked over the L, the notch free) and its SS, TT and FF timing models, after its GDS |
 | `make trim LEVEL=...` | the clock trim of the delay cells in front of the macro and lane clock pins, on a level's routed database |
 | `make eco LEVEL=...` | the timing ECO after the trim, which routes again only the nets that it changed and those that touch a pin outside its access points, in two passes (the second only while hold misses; the lane's database is passed on unchanged) |
-| `make late LEVEL=...` | the SLVT twin of the delay cell in front of any register later than 340 ps, on the ECO's database, with no wire changed |
+| `make late LEVEL=...` | the SLVT twin of the delay cell in front of any register over the 350 ps insertion limit, on the ECO's database, with no wire changed |
 | `make four-state`, `make scan-shift` | the Icarus reset simulation and the scan shift through every chain |
 | `make reports` | flat timing, the clock arrival report and the port buffer check |
 | `make clock-arrivals` | every macro and lane clock pin against its plan at SS and FF, the registers' insertion and skew, and the hold buffer share, flat over both routed levels, in `build/flat/clock_arrivals.txt` (copied to doc/clock_arrivals.rst) |
