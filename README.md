@@ -35,7 +35,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Top global routing | no overflow | 0 overflow, 483,625 um, without the SRAM pin band; setup +8.3 ps and hold +5.3 ps after repair (estimate) | `make route LEVEL=veena_crg` | 8ab4628 |
 | Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +2.3 ps (bank 2's 256x64 macro into its 256x34 macro, an estimate on the generated macro views); flat timing +2.3 ps | `signoff run signoff/veena_crg.toml` on the rebuild (SIGNOFF OPEN on the port_buffers tool row), `make flat-timing` | 8ab4628 |
 | Top hold at FF | slack at least 0 | +7.3 ps; flat timing +7.3 ps | same | same |
-| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; drc passes on seven draws, which together reached 197 of the 384 windows over the L (runs/top-drc-windows.rst) | same | same |
+| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; drc passes on ten draws, which together reached 224 of the 384 windows over the L (runs/top-drc-windows.rst) | same | same |
 | Top static IR drop | 2.5% | 1.30% VDD, 0.66% VSS | same | same |
 | Top LVS | clean | pass (0 shorts, 0 opens) | same | same |
 | Hold buffers and SLVT share (block) | under 10% / at most 25% | 3.66% (lane 6.14%, top 1.74%) / none | `make clock-arrivals` | 8ab4628 |
@@ -47,7 +47,7 @@ Closed: the specification, interface and review table (doc/), the reference mode
 Open:
 - Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels of the rebuild. This `tool:` row is the top's only open sign-off item.
 - `make signoff` has not been run from an empty build folder on the rebuild's commit, and `make handoff` has not been run on the rebuilt layout. Release 1.0 is not made.
-- Each draw of the top's drc checks 103 of the die's 512 windows of 9.79 um. Seven draws on the rebuilt layout all passed and together reached 197 of the 384 windows over the L (runs/top-drc-windows.rst). The other 187, 120 of them over the lane column, where the draws rarely land and only the top's own shapes over the lanes go unchecked, were not checked.
+- Each draw of the top's drc checks 103 of the die's 512 windows of 9.79 um. Ten draws on the rebuilt layout all passed and together reached 224 of the 384 windows over the L (runs/top-drc-windows.rst). The other 160, 108 of them over the lane column, where the draws rarely land and only the top's own shapes over the lanes go unchecked, were not checked.
 - The top's setup margin is +2.3 ps, on a path between bank 2's two macros whose figure rests on the generated macro views. The ECO's repair had taken it to +7.0 ps before the new routes near it moved it back.
 - `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks. The stacks came with the lane's denser grid, after the check last passed at 4af21a0.
 - `make check-views` on the rebuild fails 15 of its 61 items, all on the top's timing model: it is 5.6 to 8.1 ps optimistic on input setup under the budgets' driver, 46.5 ps on `scan_in[6]` at SS, and without the early clock-to-output (up to 33 ps earlier than the model); the abstract, layout and LVS items pass (doc/integration.rst, section on the timing model's limits). The models are written with ideal input slew.
