@@ -62,14 +62,13 @@ puts "late: before\n[exec cat $reports/late_before_timing.txt $reports/late_befo
 # With a 10 ps margin the stage took four taps of the rebuilt top from 347.2 to 339.2 ps and its hold at the fast
 # corner from 7.3 to 5.3 ps.
 set limit 350.0
-set margin 0.0
 set swapped {}
 while 1 {
   lassign [::clock_arrival::measure $clock] name registers means
   set late {}
   dict for {pin corners} $registers {
     set arrival [expr {[dict get $corners slow] * 1e12}]
-    if {$arrival > $limit - $margin} {
+    if {$arrival > $limit} {
       lappend late [list $arrival $pin]
     }
   }

@@ -75,8 +75,10 @@ proc set_wire_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-# Extract the routed wires into a SPEF and annotate both corners with it
-# The technology LEF gives the cuts no resistance, so they take the figures of the kit's wire correlation.
+# Extract the routed wires into a SPEF, annotate both corners with it and read the constraints again
+# The technology LEF gives the cuts no resistance, so they take the figures of the kit's wire correlation. The
+# constraints are read after the parasitics, so that the port budgets take their reference register from the
+# routed arrivals. Read before them, they put the rebuilt top's hold at the fast corner at 1.3 ps, against 7.3 ps.
 proc extract_corners {spef} {
   set tech [[ord::get_db] getTech]
   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
@@ -88,6 +90,7 @@ proc extract_corners {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  read_sdc constraints/$::env(DESIGN).flow.sdc
 }
 
 # Write the worst and total slack of setup and hold at each corner

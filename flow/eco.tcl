@@ -174,10 +174,7 @@ check_placement -verbose
 write_db $out_dir/eco.odb
 
 # Time the extracted layout after the change
-# The constraints are read again after extraction, so that the port budgets take their reference register from
-# the routed arrivals.
 extract_corners $out_dir/eco.spef
-read_sdc constraints/$design.flow.sdc
 report_corner_slack $reports/eco_timing.txt
 report_clock_plan $reports/eco_clock.txt [get_name [lindex [all_clocks] 0]]
 set violations 0

@@ -32,10 +32,7 @@ write_def $out_dir/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/final.v
 
 # Time the extracted layout at both corners and report the clock pins as built
-# The constraints are read after extraction, so that the port budgets take their reference register from the
-# routed arrivals. Read before it, they put the rebuilt top's hold at the fast corner at 1.3 ps, against 7.3 ps.
 extract_corners $out_dir/final.spef
-read_sdc constraints/$design.flow.sdc
 report_corner_slack $reports/final_timing.txt
 report_clock_plan $reports/final_clock.txt [get_name [lindex [all_clocks] 0]]
 foreach corner {slow fast} {

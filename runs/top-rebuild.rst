@@ -171,5 +171,5 @@ What was not run or is open
 ---------------------------
 
 - ``make check-floorplan LEVEL=veena_crg`` passes 26 of its 27 checks on the rebuilt top. It fails ``routing/lane_m7``: the lane's abstract blocks 9.61% of its M7 against the check's 5%. The blocked shapes are the supply stacks that the lane's denser grid added for its drop (runs/lane-power-grid.rst), after the check last passed at 4af21a0, and the check had not been run on the top since. The top routed over the lanes without a violation.
-- The route stage's closing report still reads its constraints before extraction.
+- The route stage's closing report read its constraints before extraction. After this rebuild the extraction step reads them again for every stage that calls it, the route stage included; no route stage has run with that change.
 - ``make signoff`` was not run from an empty folder on this commit. The run above used the same targets and stages, one at a time, in a build folder that held the earlier synthesis and scan of both levels (their inputs unchanged).
