@@ -52,7 +52,7 @@ Open:
 - `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks. The stacks came with the lane's denser grid, after the check last passed at 4af21a0.
 - `make check-views` on the rebuild fails 15 of its 61 items, all on the top's timing model: it is 5.6 to 8.1 ps optimistic on input setup under the budgets' driver, 46.5 ps on `scan_in[6]` at SS, and without the early clock-to-output (up to 33 ps earlier than the model); the abstract, layout and LVS items pass (doc/integration.rst, section on the timing model's limits). The models are written with ideal input slew.
 - The rebuild's route stage report read its constraints before extraction, so its hold figures rest on the wrong reference register. The extraction step (`extract_corners`) now reads them again for the route, ECO and finish stages alike, from commit 79d1c04; no route stage has run with it.
-- Top mutant survivor 8 now names a verdict row's clock gate clock inverted (`g_bank[0]`, row 0), where the earlier netlist's survivor 8 was a queue entry's gate. It has not been worked through.
+- Top mutant survivor 8 inverts the clock at the clock gate of completion queue entry 6 (`u_queue.g_entry[6].u_gate.u_cell`, pin CLK). The draw names the pin's net by another of its names, a verdict row gate's `clk`, so it read earlier as a verdict row's gate. With the clock inverted, the entry loads on the falling edge, half a cycle early, with the same record. Only a read of entry 6 at the next rising edge could see the difference, and that needs the queue full (16 records) while a record is written. The `rs_ready` rule forbids this, because the queue's occupancy, the record being written, the segments in flight, the beat being taken and one more must fit in 16 entries before a beat is accepted. The mutant was worked through in the RTL and the gate's simulation model, and no simulation beyond the mutation check has shown it.
 - Mutant survivors without a test: top 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each of these was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The rebuild's sign-off runs left survivors 8, 11 and 20 at the top and 20 and 102 in the lane. A second draw (`--seed 7`) left survivor 110 at the top, a lost reset of one verdict row, which the `core_reset` test now catches, and lane survivors 9, 17 and 106, which the same kind of reasoning finds not observable (runs/top-review-draws.rst).
 - By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`. They stay in the frozen RTL, and no simulation beyond the mutation check has shown it.
 
