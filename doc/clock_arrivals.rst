@@ -1,7 +1,7 @@
 Veena-CRG clock arrivals
 ========================
 
-Each macro clock pin and each lane clock pin of the top is planned at the mean register arrival of its clock less the internal latency that its own view gives at that corner, and must lie within 25 ps of that plan (Veena-CRG specification, section Clock plan). The tables on this page are generated, and this copy is from the rebuild of both levels at commit 8ab4628 (runs/top-rebuild.rst). ``make clock-arrivals`` times the routed block flat at the slow and the fast corner with ``scripts/clock_report.tcl``, reading both levels' routed netlists with sign-off's extracted parasitics, and measures the hold buffers in both levels' final databases with ``scripts/cell_budgets.tcl``. ``scripts/clock_arrivals.py`` then joins the results in ``build/flat/clock_arrivals.txt``, and the target fails when a figure is beyond its limit or an input is missing. A lane's clock pin has no timing point of its own in the flat design, so its arrival is read at the lane's clock input buffer, the only load on the pin inside the lane. When you change either level's layout, run the target again and copy its tables here.
+Each macro clock pin and each lane clock pin of the top is planned at the mean register arrival of its clock less the internal latency that its own view gives at that corner, and must lie within 25 ps of that plan (Veena-CRG specification, section Clock plan). The tables on this page are generated, and this copy is from the rebuild of both levels at commit 8ab4628 (runs/top-rebuild.rst). The report that ``make handoff`` built for release 1.0 at commit b9d9ee5 (runs/release-1.0.rst) has the same tables. ``make clock-arrivals`` times the routed block flat at the slow and the fast corner with ``scripts/clock_report.tcl``, reading both levels' routed netlists with sign-off's extracted parasitics, and measures the hold buffers in both levels' final databases with ``scripts/cell_budgets.tcl``. ``scripts/clock_arrivals.py`` then joins the results in ``build/flat/clock_arrivals.txt``, and the target fails when a figure is beyond its limit or an input is missing. A lane's clock pin has no timing point of its own in the flat design, so its arrival is read at the lane's clock input buffer, the only load on the pin inside the lane. When you change either level's layout, run the target again and copy its tables here.
 
 Clock pins
 ----------

@@ -3,7 +3,7 @@ Veena-CRG integration notes
 
 Veena-CRG regenerates the invariant CRC of one reduction slice, and you place it sixteen times, once for each slice. Each copy has 1,280 output slots and contains 14 SRAM macros, a 64x64 register file in each of its four ingress lanes and five 256x34 and five 256x64 macros in its slot store. Its outline is an L, a box of 313.20 x 156.60 um whose north-east quarter (x 156.60 to 313.20, y 78.30 to 156.60) is notched for the reduction unit's operand buffer, so the block covers 36,785 um\ :sup:`2` (Veena-CRG specification, sections Floorplan and RTL freeze).
 
-The block is not signed off. The figures in these notes come from the last build of both levels, at commit 8ab4628 (run record *Rebuild of both levels with the closure fixes*), unless they name another source. Section Sign-off state gives what is still open.
+The block is not signed off. The figures in these notes come from the build of both levels at commit 8ab4628 (run record *Rebuild of both levels with the closure fixes*), unless they name another source. Release 1.0, built at commit b9d9ee5 from an empty build folder, gave the same layout and the same figures (run record *Release 1.0*). Section Sign-off state gives what is still open.
 
 Outline and abstract
 --------------------
@@ -122,9 +122,9 @@ The top has 1,599 signal pins. Each pin is a rectangle 0.24 um deep from its edg
      - M7
      - x 154.00
 
-Every position except those of the reduced stream is read from the routed layout of ``make signoff`` at 390df82, whose floorplan the current script still gives for those pins. The west edge holds 1,130 of the block's pins, so the crossbar's wiring needs room in front of it.
+Every position is read from the LEF abstract that ``make handoff`` wrote for release 1.0 (commit b9d9ee5), each range from the first to the last pin centre of the group. The west edge holds 1,130 of the block's pins, so the crossbar's wiring needs room in front of it.
 
-The floorplan script (``flow/veena_crg/floorplan.tcl``) places the reduced stream's control pins and residues in the middle of the notch's south edge, between the two halves of ``rs_data``, because the beat's byte enables are decoded from them. It spreads the 298 pins evenly from x 158.60 to 311.20 (2 um inside each end of the edge), one every 0.512 um, and moves each pin to the nearest track of its layer. The layers alternate from the west, M5 first. The table gives the ranges that this arithmetic yields. The routed layout of 390df82 still has the earlier order, with ``rs_bytes`` at the west end and the other control pins and ``rs_residue`` at the east end, so the ranges are computed from the script and not yet read from a routed block. The LEF abstract of the routed block that you receive is the authority for every pin.
+The floorplan script (``flow/veena_crg/floorplan.tcl``) places the reduced stream's control pins and residues in the middle of the notch's south edge, between the two halves of ``rs_data``, because the beat's byte enables are decoded from them. It spreads the 298 pins evenly from x 158.60 to 311.20 (2 um inside each end of the edge), one every 0.512 um, and moves each pin to the nearest track of its layer. The layers alternate from the west, M5 first. The table gives the ranges that this arithmetic yields. The routed layout of release 1.0 has them in these places. The LEF abstract of the routed block that you receive is the authority for every pin.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +322,7 @@ The block is one node of the daisy-chained register ring. Connect ``rg_in_valid`
 Scan
 ----
 
-The block has 16 scan chains, with ``scan_in`` and ``scan_out`` on the north edge. Each chain holds one clock domain. Chains 0 to 7 run through the lanes, lane *n* on chains 2 *n* and 2 *n* + 1, and each also carries top core flops placed near its lane. Every scan flop inverts the chain, so a bit reaches ``scan_out`` inverted when the chain has an odd number of flops. The lengths below come from the chain trace of the routed netlists of the rebuild at 8ab4628, which found 10,090 flops on the 16 chains, as at 390df82.
+The block has 16 scan chains, with ``scan_in`` and ``scan_out`` on the north edge. Each chain holds one clock domain. Chains 0 to 7 run through the lanes, lane *n* on chains 2 *n* and 2 *n* + 1, and each also carries top core flops placed near its lane. Every scan flop inverts the chain, so a bit reaches ``scan_out`` inverted when the chain has an odd number of flops. The lengths below come from the chain trace of the routed netlists of the rebuild at 8ab4628 and of release 1.0, which found 10,090 flops on the 16 chains, as at 390df82.
 
 .. list-table::
    :header-rows: 1
@@ -435,14 +435,14 @@ Hand-off views
    * - ``MANIFEST.txt``
      - the commit and whether the checkout had uncommitted changes, the status (complete, or incomplete with each error), the stamp and write time of each stage database of both levels from synthesis to the views, and the size and SHA-256 of each file
 
-To rebuild the views from a clean checkout, run ``make signoff`` and then ``make handoff``. ``make signoff`` builds both levels from synthesis to GDS, runs sign-off on the lane and the top, and then the project's scripts (flat timing, clock arrivals, port buffers, scan shift and the four-state simulation). It took 4 hours 53 minutes at 390df82, on 4 threads and 8 for the router. It ends with a failure while the top is not signed off, after it has built every layout. ``make check-views`` then holds the top's abstract and timing models to the layout (section Limits of the timing model), and ``make clock-arrivals`` alone redraws the clock arrival tables after a layout change.
+To rebuild the views from a clean checkout, run ``make signoff`` and then ``make handoff``. ``make signoff`` builds both levels from synthesis to GDS, runs sign-off on the lane and the top, and then the project's scripts (flat timing, clock arrivals, port buffers, scan shift and the four-state simulation). For release 1.0 at b9d9ee5 the stages took 2 hours 14 minutes from an empty build folder and the sign-off runs and scripts 24 minutes more, on 4 threads and 8 for the router, with ``SIGNOFF_JOBS=9``. It ends with a failure while the top is not signed off, after it has built every layout. ``make check-views`` then holds the top's abstract and timing models to the layout (section Limits of the timing model), and ``make clock-arrivals`` alone redraws the clock arrival tables after a layout change.
 
 The figures in these views that rest on the generated macro timing views are estimates, because the macros' array timing is the kit's typical figures at every corner.
 
 Limits of the timing model
 --------------------------
 
-The timing models are written with ideal drive at the ports, because a driving cell on the clock port would be counted into every arc. ``make check-views`` times each model against the flat block, both under the budgets' ``BUFx2_ASAP7_75t_R`` driver and 5 fF load, and also checks the abstract against the DEF and the GDS and ties the GDS and the database to sign-off's LVS. On the build of 390df82 the abstract and LVS items passed, and the models read these figures against flat timing.
+The timing models are written with ideal drive at the ports, because a driving cell on the clock port would be counted into every arc. ``make check-views`` times each model against the flat block, both under the budgets' ``BUFx2_ASAP7_75t_R`` driver and 5 fF load, and also checks the abstract against the DEF and the GDS and ties the GDS and the database to sign-off's LVS. On release 1.0 (commit b9d9ee5) the abstract, layout and LVS items passed, and the models read these figures against flat timing at SS. The FF figures are smaller, except those named.
 
 .. list-table::
    :header-rows: 1
@@ -453,21 +453,21 @@ The timing models are written with ideal drive at the ports, because a driving c
      - Model against flat timing
    * - ingress inputs
      - input setup, SS
-     - 8.2 ps optimistic
+     - 8.1 ps optimistic
    * - ``cp_ready``
      - input setup, SS
-     - 7.6 ps optimistic
+     - 8.0 ps optimistic
    * - reduced stream inputs
      - input setup, SS
-     - 5.7 ps optimistic
+     - 5.6 ps optimistic
    * - register ring inputs
      - input setup, SS
-     - 5.0 ps optimistic
-   * - ``scan_in[7]``
+     - 4.9 ps optimistic
+   * - ``scan_in[6]``, ``scan_en``
      - input setup
-     - 48.5 ps optimistic at SS and 31.2 ps at FF, from a 200 ps slew at lane 3's scan input
+     - 46.5 ps optimistic at SS on ``scan_in[6]``, 29.5 ps at FF on ``scan_en``
    * - outputs
      - earliest change
-     - up to 35 ps earlier than the model's clock-to-output
+     - up to 33 ps earlier than the model's clock-to-output (``scan_out[13]``), 30 ps on ``cp_crc``
 
-The input figures come from the ideal slew at the model's pins, and the output figure from ``write_timing_model``, which gives only the latest clock-to-output. When you time the chip with the models, add these amounts to the model's setup at those inputs, and time the chip's hold at the block's outputs with a clock-to-output 35 ps earlier than the model gives. You can instead time the block from its netlists and SPEF, which the hand-off holds for both levels.
+The input figures come from the ideal slew at the model's pins, and the output figure from ``write_timing_model``, which gives only the latest clock-to-output. When you time the chip with the models, add these amounts to the model's setup at those inputs, and time the chip's hold at the block's outputs with a clock-to-output 35 ps earlier than the model gives, which covers every output above. You can instead time the block from its netlists and SPEF, which the hand-off holds for both levels.

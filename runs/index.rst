@@ -122,6 +122,9 @@ rebuild, top routed             veena_crg  aa8da00  route             +1.0      
 rebuild, top ECO                veena_crg  aa8da00  ECO, routed       +2.3      0           +7.3       0         0 router  not read
 rebuild, top sign-off           veena_crg  8ab4628  sign-off          +2.3      0           +7.3       0         0         7,369
 rebuild, DRC draws, 10 of them  veena_crg  8ab4628  drc only          n/a       n/a         n/a        n/a       0 (all)   not read
+release 1.0, lane sign-off      crg_lane   b9d9ee5  sign-off          +23.3     0           +11.3      0         0         1,431
+release 1.0, top routed         veena_crg  b9d9ee5  route             -3.2      -3.2        +0.6       0         0 router  not read
+release 1.0, top sign-off       veena_crg  b9d9ee5  sign-off          +2.3      0           +7.3       0         0         7,369
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -145,6 +148,7 @@ Records:
 - runs/top-eco-access.rst: the cause of the router's DRT-1231 stop on a routed database, and the ECO that routes only the changed nets and those that touch a pin outside its access points.
 - runs/top-rebuild.rst: both levels built again with the lane's early input budget, the reduced stream's control pins in the middle of the notch's edge, no SRAM pin band, the incremental ECO and the late stage only over the limit, with sign-off and the project's scripts on the result.
 - runs/top-drc-windows.rst: the DRC window draws on the rebuilt top, the windows each reached and what was left unchecked.
+- runs/release-1.0.rst: release 1.0, built at commit b9d9ee5 in a new clone with an empty build folder by ``make signoff`` and ``make handoff``, its stage times, verdicts, release runs and figures, and its sameness with the rebuild.
 - runs/lane-supply-pads.rst: the lane's supply pads on its context macro pins cut to 72 nm, which cleared the top's M4.W.3 markers in the lanes, the rebuilt lane's sign-off and three DRC draws of the top.
 
 runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: both levels' from the rebuild of runs/top-rebuild.rst at commit 8ab4628. The record check compares later runs with them.
