@@ -121,7 +121,7 @@ rebuild, lane sign-off          crg_lane   8ab4628  sign-off          +23.3     
 rebuild, top routed             veena_crg  aa8da00  route             +1.0      0           -6.1       0         0 router  not read
 rebuild, top ECO                veena_crg  aa8da00  ECO, routed       +2.3      0           +7.3       0         0 router  not read
 rebuild, top sign-off           veena_crg  8ab4628  sign-off          +2.3      0           +7.3       0         0         7,369
-rebuild, DRC draws, 10 of them  veena_crg  8ab4628  drc only          n/a       n/a         n/a        n/a       0 (all)   not read
+rebuild, DRC draws, 51 of them  veena_crg  8ab4628  drc only          n/a       n/a         n/a        n/a       0 (all)   not read
 release 1.0, lane sign-off      crg_lane   b9d9ee5  sign-off          +23.3     0           +11.3      0         0         1,431
 release 1.0, top routed         veena_crg  b9d9ee5  route             -3.2      -3.2        +0.6       0         0 router  not read
 release 1.0, top sign-off       veena_crg  b9d9ee5  sign-off          +2.3      0           +7.3       0         0         7,369

@@ -19,7 +19,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
 | Mutants caught | bars of the limits | top 27 of 30 and 20 of 20 (survivors 8, 11 and 20), lane 29 of 30 and 19 of 20 (survivors 20 and 102); a second draw (`--seed 7`) catches 30 of 30 and 20 of 20 at the top and 28 of 30 and 19 of 20 in the lane | `make signoff` of release 1.0; second draw: `signoff run --only mutants --seed 7` | b9d9ee5; d15f1d8 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
-| CI wall time | aim 20 minutes | 229 s, passing | `.ci/run` from a clean clone with an empty HOME | 42705ff |
+| CI wall time | aim 20 minutes | 186 s, passing | `.ci/run` from a clean clone with an empty HOME | 0964919 |
 | Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
 | Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +23.3 ps | `make signoff` of release 1.0 (lane SIGNOFF PASS; recorded on the same layout at 8ab4628) | b9d9ee5 |
 | Lane hold at FF | slack at least 0 | +11.3 ps, with the ingress inputs held to the -20 ps early budget that the top presents | same | same |
@@ -35,7 +35,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Top global routing | no overflow | 0 overflow, 483,625 um, without the SRAM pin band; setup +8.3 ps and hold +5.3 ps after repair (estimate) | route stage of the release build, global_route_repair_timing.txt | b9d9ee5 |
 | Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +2.3 ps (bank 2's 256x64 macro into its 256x34 macro, an estimate on the generated macro views); flat timing +2.3 ps | `make signoff` of release 1.0 (top SIGNOFF OPEN on the port_buffers tool row; recorded on the same layout at 8ab4628), with its flat timing | b9d9ee5 |
 | Top hold at FF | slack at least 0 | +7.3 ps; flat timing +7.3 ps | same | same |
-| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; drc passes on ten draws, which together reached 224 of the 384 windows over the L (runs/top-drc-windows.rst) | same | same |
+| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; drc passes on 51 draws of the same layout, which together reached 350 of the 384 windows over the L (runs/top-drc-windows.rst) | same | same |
 | Top static IR drop | 2.5% | 1.30% VDD, 0.66% VSS | same | same |
 | Top LVS | clean | pass (0 shorts, 0 opens) | same | same |
 | Hold buffers and SLVT share (block) | under 10% / at most 25% | 3.66% (lane 6.14%, top 1.74%) / none | `make clock-arrivals` | b9d9ee5 |
@@ -46,7 +46,7 @@ Closed: the specification, interface and review table (doc/), the reference mode
 
 Open:
 - Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels of release 1.0. This `tool:` row is the top's only open sign-off item, and the top's `--release` run fails on it alone.
-- Each draw of the top's drc checks 103 of the die's 512 windows of 9.79 um. Ten draws on the rebuilt layout all passed and together reached 224 of the 384 windows over the L (runs/top-drc-windows.rst). The other 160, 108 of them over the lane column, where the draws rarely land and only the top's own shapes over the lanes go unchecked, were not checked.
+- Each draw of the top's drc checks 103 of the die's 512 windows of 9.79 um. 51 draws of the release's layout all passed and together reached 350 of the 384 windows over the L (runs/top-drc-windows.rst). The other 34, 24 of them over the lane column, were not checked. The draws land there about twelve times less often than elsewhere, and only the top's own shapes over the lanes go unchecked, since the lane's own sign-off checks the whole lane cell.
 - The top's setup margin is +2.3 ps, on a path between bank 2's two macros whose figure rests on the generated macro views. The ECO's repair had taken it to +7.0 ps before the new routes near it moved it back.
 - `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks. The blocked area is the supply stacks of the lane's denser grid, which came after the check last passed at 4af21a0: 26 full-height columns 0.146 um wide over the rail stacks under the lane's M9 straps (4.3% alone) and the stacks over its context macro's supply pins. The top routed over the lanes without a violation or overflow.
 - `make check-views` on release 1.0 fails 15 of its 61 items, all on the top's timing model: it is 5.6 to 8.1 ps optimistic on input setup under the budgets' driver, 46.5 ps on `scan_in[6]` at SS, and without the early clock-to-output (up to 33 ps earlier than the model); the abstract, layout and LVS items pass (doc/integration.rst, section on the timing model's limits). The models are written with ideal input slew.
@@ -62,7 +62,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top, `--only lock,design` on the lane, the lane through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on both levels. From a clean clone with an empty HOME it passed in 199 s at commit 68e90d5, in 277 s at 46936f1, in 264 s at 51a817b, in 200 s at bf07681, in 176 s at aba25a7, in 243 s at 248a4a6, in 279 s at 7d2e888, in 253 s at 11a044e, in 211 s at 8e5bada, in 229 s at f73c095, in 265 s at 7c52ba0, in 192 s at 777fd14, in 199 s at ca7db13, in 217 s at fb71757 and in 229 s at 42705ff. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top, `--only lock,design` on the lane, the lane through placement with its checks for unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` on both levels. From a clean clone with an empty HOME it passed in 199 s at commit 68e90d5, in 277 s at 46936f1, in 264 s at 51a817b, in 200 s at bf07681, in 176 s at aba25a7, in 243 s at 248a4a6, in 279 s at 7d2e888, in 253 s at 11a044e, in 211 s at 8e5bada, in 229 s at f73c095, in 265 s at 7c52ba0, in 192 s at 777fd14, in 199 s at ca7db13, in 217 s at fb71757, in 229 s at 42705ff and in 186 s at 0964919. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
 
 Other targets:
 
