@@ -26,7 +26,7 @@ final       23         101      2.2
 views       53         not run
 ==========  =========  =======  ====================
 
-The flow took 2 h 14 min from the empty folder to the top's GDS (00:48 to 03:03 UTC), and the sign-off runs and scripts of ``make signoff`` 24 minutes more, against 5.4 h of stage time in the run of runs/make-signoff-empty.rst with its two whole-block ECO passes. The ECO changed 105 cells and routed again 205 nets of changed cells and 2,138 nets that touch a pin outside its access points, 31 of them clock nets. Its second pass found hold met and changed nothing, and the late stage found no register over 350 ps::
+The flow took 2 h 14 min from the empty folder to the top's GDS (00:48 to 03:03 UTC), and the sign-off runs and scripts of ``make signoff`` 24 minutes more, against 5.4 h of the top's stage time in the run of runs/make-signoff-empty.rst with its two whole-block ECO passes. The ECO changed 105 cells and routed again 205 nets of changed cells and 2,138 nets that touch a pin outside its access points, 31 of them clock nets. Its second pass found hold met and changed nothing, and the late stage found no register over 350 ps::
 
     eco: 105 cells changed; 205 nets of changed cells and 2138 nets touching a pin outside its access routed again, 31 of them clock nets
     eco: pass 1, 0 routing violations
