@@ -1,7 +1,7 @@
 DRC windows of the rebuilt top
 ==============================
 
-The top's drc check runs the kit's deck on 103 of the die's 512 windows, which divide the 313.2 x 156.6 um box into 32 x 16 squares of 9.79 um, and ``--seed`` draws others. The draws below ran on the GDS of the rebuild at commit 8ab4628 (runs/top-rebuild.rst), each with ``signoff run signoff/veena_crg.toml --only drc --seed N -j 4 --out <own folder>`` in about 15 minutes and 3 GB, or with ``-j 3`` in about 20 minutes, beside the other runs. The draws after the first ten ran beside the build of release 1.0, whose GDS holds the same layout as the rebuild's (runs/release-1.0.rst), so they count for the release too. The default draw is that of the top's recorded sign-off run.
+The top's drc check runs the kit's deck on 103 of the die's 512 windows, which divide the 313.2 x 156.6 um box into 32 x 16 squares of 9.79 um, and ``--seed`` draws others. The draws below ran on the GDS of the rebuild at commit 8ab4628 (runs/top-rebuild.rst), each with ``signoff run signoff/veena_crg.toml --only drc --seed N -j 4 --out <own folder>`` in about 15 minutes and 3 GB, or with ``-j 3`` in about 20 minutes, beside the other runs. The draws of seeds 16 to 30, 43 to 58, 66 to 70 and 81 to 85 ran beside the build of release 1.0, whose GDS holds the same layout as the rebuild's (runs/release-1.0.rst), so they count for the release too. The default draw is that of the top's recorded sign-off run.
 
 Every draw passed. No marker fell outside the 19 or 20 rules that stock blocks break too, so no class needed a fix. The table lists the draws by seed, and each draw's new windows are counted against the draws above it:
 
@@ -63,4 +63,4 @@ default    passes  84,595         103      101         101  101
 
 The windows were counted from each draw's window files, since the report names none. A window's place is the mean centre of its file's small shapes (vias and pins under 0.5 um), so a window that holds only the stream pins' ends on the notch's edge was put in the notch row above them. Where two files of one draw fell on one window, the draw counts fewer than 103. The notch's 128 windows hold no layout of the block and are not counted.
 
-Together the 51 draws reached 350 of the 384 windows over the L, and 34 were not checked, 24 of them over the lane column (x below 88.5 um, 144 windows). The other ten lie just east of the lane column (x from 88 to 108 um) and along the east edge of the far leg (x above 303 um). The draws land on the lane column far less often than elsewhere: in the first 36 draws a window there was drawn 1.1 times on average, against 14.3 times for a window over the rest of the L. At that rate about 100 more draws, some 8 hours at four side by side, would be needed before every lane window could be expected to have been drawn, so the coverage was left at this point. The lane's own sign-off runs its deck on the whole lane cell and passes, so what no draw has checked there is the top's own shapes over the lanes (the clock trunk and feed-throughs on M7 and the M8 and M9 straps).
+Together the 51 draws reached 350 of the 384 windows over the L, and 34 were not checked, 24 of them over the lane column (x below 88.5 um, 144 windows). The other ten lie just east of the lane column (x from 88 to 108 um) and along the east edge of the far leg (x above 303 um). The draws land on the lane column far less often than elsewhere: in the 51 draws a window there was drawn 1.7 times on average, against 20.3 times for a window over the rest of the L. At that rate about 95 more draws, some 8 hours at four side by side, would be needed before every lane window could be expected to have been drawn, so the coverage was left at this point. The lane's own sign-off runs its deck on the whole lane cell and passes, so what no draw has checked there is the top's own shapes over the lanes (the clock trunk and feed-throughs on M7 and the M8 and M9 straps).
