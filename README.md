@@ -48,8 +48,8 @@ Open:
 - Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels of release 1.0. This `tool:` row is the top's only open sign-off item, and the top's `--release` run fails on it alone.
 - Each draw of the top's drc checks 103 of the die's 512 windows of 9.79 um. 51 draws of the release's layout all passed and together reached 350 of the 384 windows over the L (runs/top-drc-windows.rst). The other 34, 24 of them over the lane column, were not checked. The draws land there about twelve times less often than elsewhere, and only the top's own shapes over the lanes go unchecked, since the lane's own sign-off checks the whole lane cell.
 - The top's setup margin is +2.3 ps, on a path between bank 2's two macros whose figure rests on the generated macro views. The ECO's repair had taken it to +7.0 ps before the new routes near it moved it back.
-- `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks. The blocked area is the supply stacks of the lane's denser grid, which came after the check last passed at 4af21a0: 26 full-height columns 0.146 um wide over the rail stacks under the lane's M9 straps (4.3% alone) and the stacks over its context macro's supply pins. The top routed over the lanes without a violation or overflow.
-- `make check-views` on release 1.0 fails 15 of its 61 items, all on the top's timing model: it is 5.6 to 8.1 ps optimistic on input setup under the budgets' driver, 46.5 ps on `scan_in[6]` at SS, and without the early clock-to-output (up to 33 ps earlier than the model); the abstract, layout and LVS items pass (doc/integration.rst, section on the timing model's limits). The models are written with ideal input slew.
+- `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks. The blocked area is the supply stacks of the lane's denser grid, which came after the check last passed at 4af21a0: 26 full-height columns 0.146 um wide over the rail stacks under the lane's M9 straps (4.3% alone) and the stacks over its context macro's supply pins. The top routed over the lanes without a violation or overflow. The miss stands in `signoff/pending` as `check-floorplan/veena_crg/routing/lane_m7`.
+- `make check-views` on release 1.0 fails 15 of its 61 items, all on the top's timing model: it is 5.6 to 8.1 ps optimistic on input setup under the budgets' driver, 46.5 ps on `scan_in[6]` at SS, and without the early clock-to-output (up to 33 ps earlier than the model); the abstract, layout and LVS items pass (doc/integration.rst, section on the timing model's limits). The models are written with ideal input slew. The miss stands in `signoff/pending` as `check-views/veena_crg/timing`.
 - Top mutant survivor 8 inverts the clock at the clock gate of completion queue entry 6 (`u_queue.g_entry[6].u_gate.u_cell`, pin CLK). The draw names the pin's net by another of its names, a verdict row gate's `clk`, so it read earlier as a verdict row's gate. With the clock inverted, the entry loads on the falling edge, half a cycle early, with the same record. Only a read of entry 6 at the next rising edge could see the difference, and that needs the queue full (16 records) while a record is written. The `rs_ready` rule forbids this, because the queue's occupancy, the record being written, the segments in flight, the beat being taken and one more must fit in 16 entries before a beat is accepted. The mutant was worked through in the RTL and the gate's simulation model, and no simulation beyond the mutation check has shown it.
 - Mutant survivors without a test: top 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each of these was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The sign-off runs of release 1.0 left survivors 8, 11 and 20 at the top and 20 and 102 in the lane. A second draw (`--seed 7`) left survivor 110 at the top, a lost reset of one verdict row, which the `core_reset` test now catches, and lane survivors 9, 17 and 106, which the same kind of reasoning finds not observable (runs/top-review-draws.rst).
 - By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`. They stay in the frozen RTL, and no simulation beyond the mutation check has shown it.
