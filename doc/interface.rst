@@ -61,26 +61,40 @@ ig\ *n*\ _start  input      1       first beat of a packet
 ig\ *n*\ _end    input      1       last beat of a packet
 ig\ *n*\ _bytes  input      6       valid bytes of the end beat, 1 to 32
 ig\ *n*\ _ctx    input      6       context of the packet
-ig\ *n*\ _slot   input      11      output slot to which the packet's verdict posts
+ig\ *n*\ _slot   input      11      output slot of the packet, read on its start and end beats
 ig\ *n*\ _data   input      256     beat data
 ===============  =========  ======  ==============================================================
 
 A packet is a sequence of 64-byte chunks on one context. A chunk is two beats in consecutive cycles, or one beat when the packet ends in its first half. Chunks of different contexts interleave freely. The next chunk of a context may start in the cycle after the last beat of its previous chunk, so chunks of one context can be two cycles apart.
 
-The lane takes the context from the first beat of each chunk and the slot from the end beat. On the end beat ``ig_bytes`` gives the valid bytes of that beat, and the value 0 or a value above 32 is taken as 32. The bytes after the last valid byte are taken as zero. On other beats ``ig_bytes`` is ignored.
+The lane takes the context from the first beat of each chunk. It takes the slot from the start beat and from the end beat, which must name the same slot. On the end beat ``ig_bytes`` gives the valid bytes of that beat, and the value 0 or a value above 32 is taken as 32. The bytes after the last valid byte are taken as zero. On other beats ``ig_bytes`` is ignored.
 
 The lane follows each context from its start beat to its end beat. It handles these cases as follows.
 
 * The second beat of a chunk is taken as such whatever its ``ig_start``, ``ig_end`` and ``ig_ctx``.
-* A first beat of a chunk without ``ig_start`` on a context that has no open packet is dropped with the rest of its chunk, and counted in ``LANEn_DROPPED``. This is how a lane treats a packet whose start it did not see after a reset.
-* A beat with ``ig_start`` on a context with an open packet abandons the open packet without a verdict, counts it in ``LANEn_FRAMING``, and starts the new packet.
-* A first beat without ``ig_end`` that is not followed by a valid beat in the next cycle ends the chunk. The packet is abandoned without a verdict and counted in ``LANEn_FRAMING``.
+* A first beat of a chunk without ``ig_start`` on a context that has no open packet is dropped with the rest of its chunk, and counted in ``LANEn_DROPPED``. When the dropped chunk holds an end beat, a bad verdict is posted to the slot of that end beat. This is how a lane treats a packet whose start it did not see.
+* A beat with ``ig_start`` on a context with an open packet abandons the open packet, posts a bad verdict to the slot of the abandoned packet's start beat, counts it in ``LANEn_FRAMING``, and starts the new packet.
+* A first beat without ``ig_end`` that is not followed by a valid beat in the next cycle ends the chunk. The packet is abandoned, posts a bad verdict to the slot of its start beat, and is counted in ``LANEn_FRAMING``.
 * A packet shorter than 64 bytes or longer than 32 chunks gets a bad verdict.
+* A packet whose later chunks never arrive stays open. Its bad verdict is posted when the next ``ig_start`` on its context abandons it.
 
 Verdicts
 ~~~~~~~~
 
-Every packet that reaches its end beat posts one verdict to its slot. The verdict is bad when the CRC register of the masked packet, with the zero padding of its last chunk removed, differs from the residue 0xDEBB20E3, or when the length is out of range. A bad verdict is counted in ``LANEn_BAD``. The verdict of a packet whose end beat is presented in cycle *n* is posted in the verdict table at edge *n + 11*. A verdict for a slot at or above ``SLOTS`` is not posted, and is counted in ``LANEn_SLOT_RANGE`` (a bad one also in ``LANEn_BAD``, because the lane does not know ``SLOTS``).
+Every packet that reaches its end beat posts one verdict to the slot of its end beat. The verdict is bad when the CRC register of the masked packet, with the zero padding of its last chunk removed, differs from the residue 0xDEBB20E3, or when the length is out of range, and such a packet is counted in ``LANEn_BAD``. An abandoned packet and a dropped chunk with an end beat post a bad verdict as listed above, which ``LANEn_BAD`` does not count.
+
+Each verdict is decided by one beat, as the table shows. A verdict decided by a beat presented in cycle *n* is posted in the verdict table at edge *n + 11*.
+
+===============================================  ==============================================================
+Verdict                                          Deciding beat
+===============================================  ==============================================================
+packet that reaches its end beat                 its end beat
+dropped chunk with an end beat                   that end beat
+packet abandoned by a new start                  the beat with ``ig_start`` on its context
+packet abandoned by a missing second beat        the first beat that is not followed by a valid beat
+===============================================  ==============================================================
+
+A beat with ``ig_start`` on a context with an open packet can decide two verdicts, the abandoned packet's and its own packet's when it also carries ``ig_end`` or is not followed by a valid beat. Each lane has two posting ports, so both are posted at edge *n + 11*. A verdict for a slot at or above ``SLOTS`` is not posted, and is counted in ``LANEn_SLOT_RANGE``, which then counts two in one cycle when both verdicts of a beat are out of range. A packet counted in ``LANEn_BAD`` is counted there even when its slot is out of range, because the lane does not know ``SLOTS``.
 
 Residues
 --------
@@ -207,9 +221,9 @@ Address  Name                  Access  Content
 0x01     CONFIG                RO      bits 11 to 0, ``SLOTS``
 0x02     CONTROL               RW      bit 0 ``PARITY_INJECT``
 0x03     STATUS                RO      bit 0 ``SWEEP_BUSY``, high while the slot store is cleared
-0x10     LANE0_BAD             RW      bad verdicts of lane 0
+0x10     LANE0_BAD             RW      packets of lane 0 that failed the CRC or length check
 0x11     LANE0_DROPPED         RW      chunks of lane 0 dropped on a context without a packet
-0x12     LANE0_FRAMING         RW      packets of lane 0 abandoned without a verdict
+0x12     LANE0_FRAMING         RW      packets of lane 0 abandoned before their end beat
 0x13     LANE0_SLOT_RANGE      RW      verdicts of lane 0 to a slot at or above ``SLOTS``
 0x14     LANE1_BAD             RW      as 0x10 to 0x13, for lane 1
 0x18     LANE2_BAD             RW      as 0x10 to 0x13, for lane 2
@@ -239,7 +253,7 @@ Let edge *A* be the first edge of ``clk`` at which ``rst_n`` is sampled low, and
 * Ingress beats presented in cycle *R + 3* or later are processed. A beat presented in cycle *R + 2* or earlier, back to cycle *A + 1*, is ignored, and so is everything that follows from it.
 * ``rs_ready`` is low from cycle *A + 3*. The last reduced beat that can be transferred is presented in cycle *A + 2*, and it is discarded by the reset.
 * ``cp_valid`` and every ``rsd_valid`` are low from cycle *A + 4* until new results arrive. The residues of beats presented in cycle *A* or later are never sent, and a record that was not transferred by edge *A + 3* is lost.
-* After the release the lane starts its chunk framing afresh. The beat presented in cycle *R + 3* is a first beat, so the second beat of a chunk that straddles the release is dropped (and counted in ``LANEn_DROPPED`` when it has no ``ig_start``), and the next beat is taken as its second beat.
+* After the release the lane starts its chunk framing afresh. The beat presented in cycle *R + 3* is a first beat, so the second beat of a chunk that straddles the release is taken as a first beat, and the next beat as its second beat unless it carries ``ig_end``. The framing rules above then apply to that chunk. Without ``ig_start`` it is dropped and counted in ``LANEn_DROPPED``, and it posts a bad verdict when it holds an end beat.
 * After the release the slot store is cleared in 256 cycles, and ``rs_ready`` rises in cycle *R + 259*.
 * A core reset discards all slot state, verdicts, pipelines and the completion queue, resets every register and counter, and leaves the ring node running. No segment, verdict or record of a slot that was open at the reset is exchanged after it. The reduction unit and the egress packetizer share the core clock domain and are reset with it.
 * A ring request whose last byte is presented in ``ring_clk`` cycle *m* is answered with an error if the core is in reset (from edge *A + 3* to edge *R + 3* of ``clk``) at any time between ``ring_clk`` edges *m + 1* and *m + 4*, and normally otherwise. Within about one ``clk`` cycle of those two edges either outcome can occur, because the handshake is synchronized. A write that is answered with an error has no lasting effect.
@@ -270,14 +284,14 @@ ring access during a core reset                    error response
 counter write in the cycle of a count              the counter is cleared
 =================================================  ==============================================================
 
-The completing segment whose second beat is presented in cycle *s* takes the verdicts posted up to edge *s + 7* and clears the slot's verdict at edge *s + 8*. A verdict posted at edge *s + 8* or later belongs to the slot's next use. At the ports, a packet whose end beat is presented in cycle *n* counts for a completion whose second beat is presented in cycle *n + 4* or later, and for the slot's next use otherwise.
+The completing segment whose second beat is presented in cycle *s* takes the verdicts posted up to edge *s + 7* and clears the slot's verdict at edge *s + 8*. A verdict posted at edge *s + 8* or later belongs to the slot's next use. At the ports, a verdict whose deciding beat is presented in cycle *n* counts for a completion whose second beat is presented in cycle *n + 4* or later, and for the slot's next use otherwise.
 
 Integration assumptions
 -----------------------
 
 The block relies on these properties of its neighbours. The hardware counts what it can see of a violation, as listed above.
 
-* The reduced stream delivers the completing segment of a slot at least 16 cycles after the last ingress end beat of that slot.
+* The reduced stream delivers the completing segment of a slot at least 16 cycles after the last ingress beat that decides a verdict for that slot (section Verdicts).
 * Every segment is delivered once, in two beats.
 * A slot number is used again only after its completion record has been accepted.
 * Slot numbers are below ``SLOTS``.
