@@ -17,6 +17,8 @@ module crg_lane (
   output logic         vd_valid,
   output logic [10:0]  vd_slot,
   output logic         vd_bad,
+  output logic         vd_abandon_valid,
+  output logic [10:0]  vd_abandon_slot,
   output logic         rsd_valid,
   output logic [15:0]  rsd_value,
   output logic         ev_bad,
@@ -56,6 +58,9 @@ module crg_lane (
   logic [5:0]   finish_padding;
   logic         finish_length_bad;
   logic [10:0]  finish_slot;
+  logic         finish_unverified;
+  logic         abandon_valid;
+  logic [10:0]  abandon_slot;
 
   // register the reset at the pin
   always_ff @(posedge clk) begin
@@ -157,6 +162,9 @@ module crg_lane (
     .finish_padding(finish_padding),
     .finish_length_bad(finish_length_bad),
     .finish_slot(finish_slot),
+    .finish_unverified(finish_unverified),
+    .abandon_valid(abandon_valid),
+    .abandon_slot(abandon_slot),
     .ev_dropped(ev_dropped),
     .ev_framing(ev_framing)
   );
@@ -169,9 +177,14 @@ module crg_lane (
     .finish_padding(finish_padding),
     .finish_length_bad(finish_length_bad),
     .finish_slot(finish_slot),
+    .finish_unverified(finish_unverified),
+    .abandon_valid(abandon_valid),
+    .abandon_slot(abandon_slot),
     .vd_valid(vd_valid),
     .vd_slot(vd_slot),
     .vd_bad(vd_bad),
+    .vd_abandon_valid(vd_abandon_valid),
+    .vd_abandon_slot(vd_abandon_slot),
     .ev_bad(ev_bad)
   );
 

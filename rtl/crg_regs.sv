@@ -15,6 +15,7 @@ module crg_regs #(
   input  logic [3:0]  lane_dropped,
   input  logic [3:0]  lane_framing,
   input  logic [3:0]  lane_slot_range,
+  input  logic [3:0]  lane_abandon_slot_range,
   input  logic        rs_slot_range,
   input  logic        rs_framing,
   input  logic        residue_mismatch,
@@ -33,6 +34,7 @@ module crg_regs #(
   localparam logic [7:0] COUNTER_BASE = 8'h10;
 
   logic [COUNTERS-1:0] events;
+  logic [COUNTERS-1:0] doubles;
   logic [COUNTERS-1:0] clear;
   logic [COUNTERS-1:0][15:0] count;
   logic [15:0]         counter_value;
@@ -46,13 +48,15 @@ module crg_regs #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       events <= '0;
+      doubles <= '0;
       sweep_active <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         events[4*lane] <= lane_bad[lane];
         events[4*lane+1] <= lane_dropped[lane];
         events[4*lane+2] <= lane_framing[lane];
-        events[4*lane+3] <= lane_slot_range[lane];
+        events[4*lane+3] <= lane_slot_range[lane] || lane_abandon_slot_range[lane];
+        doubles[4*lane+3] <= lane_slot_range[lane] && lane_abandon_slot_range[lane];
       end
       events[16] <= rs_slot_range;
       events[17] <= rs_framing;
@@ -86,7 +90,7 @@ module crg_regs #(
       if (!reset_n || clear[index]) begin
         count[index] <= 16'd0;
       end else if (events[index]) begin
-        count[index] <= count[index] + 16'd1;
+        count[index] <= count[index] + (doubles[index] ? 16'd2 : 16'd1);
       end
     end
   end

@@ -23,6 +23,9 @@ module lane_context (
   output logic [5:0]  finish_padding,
   output logic        finish_length_bad,
   output logic [10:0] finish_slot,
+  output logic        finish_unverified,
+  output logic        abandon_valid,
+  output logic [10:0] abandon_slot,
   output logic        ev_dropped,
   output logic        ev_framing
 );
@@ -35,7 +38,7 @@ module lane_context (
   logic        match_recent;
   logic        match_older;
   logic        read_enable;
-  logic [37:0] read_word;
+  logic [48:0] read_word;
 
   logic        write_enable;
   logic [5:0]  write_ctx;
@@ -46,6 +49,10 @@ module lane_context (
   logic [5:0]  write_padding;
   logic        write_length_bad;
   logic [10:0] write_slot;
+  logic        write_unverified;
+  logic [10:0] write_open_slot;
+  logic        write_abandon;
+  logic [10:0] write_abandon_slot;
   logic        write_dropped;
   logic        write_framing;
   logic        write_framing_extra;
@@ -58,6 +65,8 @@ module lane_context (
   logic [5:0]  older_padding;
   logic        older_length_bad;
   logic [10:0] older_slot;
+  logic        older_unverified;
+  logic [10:0] older_open_slot;
   logic        older_framing_extra;
 
   logic        second;
@@ -67,10 +76,14 @@ module lane_context (
   logic        packet_end;
   logic        continues;
   logic        finishes;
+  logic        dropped;
+  logic        dropped_end;
   logic        abandon_open;
   logic        abandon_cut;
   logic [31:0] state_before;
   logic [5:0]  count_before;
+  logic [10:0] slot_before;
+  logic [10:0] slot_after;
   logic [31:0] chunk_crc;
   logic [31:0] state_after;
   logic [5:0]  count_after;
@@ -78,8 +91,9 @@ module lane_context (
   logic        too_long;
   logic [5:0]  padding;
 
-  // read the context on the first beat of a continuing chunk
-  assign read_enable = crc_valid && crc_first && !crc_start;
+  // Read the context on the first beat of every chunk. A start beat needs the
+  // slot of a packet that it abandons.
+  assign read_enable = crc_valid && crc_first;
 
   ctx_ram u_ctx_ram (
     .clk(clk),
@@ -88,7 +102,7 @@ module lane_context (
     .read_data(read_word),
     .write_enable(write_enable),
     .write_address(write_ctx),
-    .write_data({write_count, write_state})
+    .write_data({write_open_slot, write_count, write_state})
   );
 
   // Compare the read address with the chunk in the loop and the chunk being
@@ -104,12 +118,15 @@ module lane_context (
     if (match_recent && write_enable) begin
       state_before = write_state;
       count_before = write_count;
+      slot_before = write_open_slot;
     end else if (match_older && older_enable) begin
       state_before = older_state;
       count_before = older_count;
+      slot_before = older_open_slot;
     end else begin
       state_before = read_word[31:0];
       count_before = read_word[37:32];
+      slot_before = read_word[48:38];
     end
   end
 
@@ -123,6 +140,11 @@ module lane_context (
   assign finishes = chunk_valid && live && !truncated && packet_end;
   assign abandon_open = chunk_valid && chunk_start && open_before;
   assign abandon_cut = chunk_valid && live && truncated;
+  assign dropped = chunk_valid && !live;
+  assign dropped_end = dropped && packet_end;
+
+  // keep the slot of the start beat for a packet that never ends
+  assign slot_after = chunk_start ? chunk_slot : slot_before;
 
   // fold the chunk into the state
   assign chunk_crc = chunk_high ^ (second ? crc_value : 32'd0);
@@ -173,13 +195,15 @@ module lane_context (
     if (!reset_n) begin
       write_enable <= 1'b0;
       write_finish <= 1'b0;
+      write_abandon <= 1'b0;
       write_dropped <= 1'b0;
       write_framing <= 1'b0;
       write_framing_extra <= 1'b0;
     end else begin
       write_enable <= continues;
-      write_finish <= finishes;
-      write_dropped <= chunk_valid && !live;
+      write_finish <= finishes || dropped_end || abandon_cut;
+      write_abandon <= abandon_open;
+      write_dropped <= dropped;
       write_framing <= abandon_open || abandon_cut;
       write_framing_extra <= abandon_open && abandon_cut;
     end
@@ -189,10 +213,19 @@ module lane_context (
     write_ctx <= chunk_ctx;
     write_state <= state_after;
     write_count <= count_after;
-    write_one_beat <= chunk_end;
+    write_one_beat <= chunk_end || truncated;
     write_padding <= padding;
     write_length_bad <= too_short || too_long;
-    write_slot <= chunk_end ? chunk_slot : crc_slot;
+    write_unverified <= dropped || truncated;
+    write_open_slot <= slot_after;
+    if (truncated) begin
+      write_slot <= slot_after;
+    end else if (chunk_end) begin
+      write_slot <= chunk_slot;
+    end else begin
+      write_slot <= crc_slot;
+    end
+    write_abandon_slot <= slot_before;
   end
 
   // hold the previous write for forwarding and alignment
@@ -215,6 +248,8 @@ module lane_context (
     older_padding <= write_padding;
     older_length_bad <= write_length_bad;
     older_slot <= write_slot;
+    older_unverified <= write_unverified;
+    older_open_slot <= write_open_slot;
   end
 
   // Align finished packets to their end beat. A two-beat last chunk ends one
@@ -226,14 +261,20 @@ module lane_context (
       finish_padding = older_padding;
       finish_length_bad = older_length_bad;
       finish_slot = older_slot;
+      finish_unverified = older_unverified;
     end else begin
       finish_valid = write_finish && write_one_beat;
       finish_state = write_state;
       finish_padding = write_padding;
       finish_length_bad = write_length_bad;
       finish_slot = write_slot;
+      finish_unverified = write_unverified;
     end
   end
+
+  // post an abandoned packet's verdict at the edge of a one-beat finish
+  assign abandon_valid = write_abandon;
+  assign abandon_slot = write_abandon_slot;
 
   // register the events
   always_ff @(posedge clk) begin

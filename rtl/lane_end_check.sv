@@ -8,9 +8,14 @@ module lane_end_check (
   input  logic [5:0]  finish_padding,
   input  logic        finish_length_bad,
   input  logic [10:0] finish_slot,
+  input  logic        finish_unverified,
+  input  logic        abandon_valid,
+  input  logic [10:0] abandon_slot,
   output logic        vd_valid,
   output logic [10:0] vd_slot,
   output logic        vd_bad,
+  output logic        vd_abandon_valid,
+  output logic [10:0] vd_abandon_slot,
   output logic        ev_bad
 );
 
@@ -26,21 +31,28 @@ module lane_end_check (
   logic [5:2]  first_padding;
   logic        first_length_bad;
   logic [10:0] first_slot;
+  logic        first_unverified;
 
   logic        second_valid;
   logic [31:0] second_state;
   logic [5:4]  second_padding;
   logic        second_length_bad;
   logic [10:0] second_slot;
+  logic        second_unverified;
 
   logic        third_valid;
   logic [31:0] third_state;
   logic        third_length_bad;
   logic [10:0] third_slot;
+  logic        third_unverified;
 
   logic        verdict_valid;
   logic        verdict_bad;
+  logic        verdict_failed;
   logic [10:0] verdict_slot;
+
+  logic [4:0]       abandon_stage_valid;
+  logic [4:0][10:0] abandon_stage_slot;
 
   logic [31:0] step_8;
   logic [31:0] step_16;
@@ -66,6 +78,7 @@ module lane_end_check (
     first_padding <= finish_padding[5:2];
     first_length_bad <= finish_length_bad;
     first_slot <= finish_slot;
+    first_unverified <= finish_unverified;
   end
 
   // remove 32 and 64 padding bits
@@ -85,6 +98,7 @@ module lane_end_check (
     second_padding <= first_padding[5:4];
     second_length_bad <= first_length_bad;
     second_slot <= first_slot;
+    second_unverified <= first_unverified;
   end
 
   // remove 128 and 256 padding bits
@@ -103,16 +117,20 @@ module lane_end_check (
     third_state <= step_256;
     third_length_bad <= second_length_bad;
     third_slot <= second_slot;
+    third_unverified <= second_unverified;
   end
 
   // compare with the residue
+  // A packet that could not be verified is bad without a check and is not counted as failed.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       verdict_valid <= 1'b0;
       verdict_bad <= 1'b0;
+      verdict_failed <= 1'b0;
     end else begin
       verdict_valid <= third_valid;
-      verdict_bad <= third_valid && (third_length_bad || third_state != crg_pkg::CRC_RESIDUE);
+      verdict_bad <= third_valid && (third_unverified || third_length_bad || third_state != crg_pkg::CRC_RESIDUE);
+      verdict_failed <= third_valid && !third_unverified && (third_length_bad || third_state != crg_pkg::CRC_RESIDUE);
     end
   end
 
@@ -125,17 +143,32 @@ module lane_end_check (
     if (!reset_n) begin
       vd_valid <= 1'b0;
       vd_bad <= 1'b0;
+      ev_bad <= 1'b0;
     end else begin
       vd_valid <= verdict_valid;
       vd_bad <= verdict_bad;
+      ev_bad <= verdict_failed;
     end
   end
-
-  // count every bad verdict
-  assign ev_bad = vd_bad;
 
   always_ff @(posedge clk) begin
     vd_slot <= verdict_slot;
   end
+
+  // delay abandoned packets' verdicts to the same posting edge
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      abandon_stage_valid <= '0;
+    end else begin
+      abandon_stage_valid <= {abandon_stage_valid[3:0], abandon_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    abandon_stage_slot <= {abandon_stage_slot[3:0], abandon_slot};
+  end
+
+  assign vd_abandon_valid = abandon_stage_valid[4];
+  assign vd_abandon_slot = abandon_stage_slot[4];
 
 endmodule

@@ -24,6 +24,8 @@ module slot_bank #(
   input  logic [3:0]       carry_valid,
   input  logic [3:0][10:0] carry_slot,
   input  logic [3:0]       carry_bad,
+  input  logic [3:0]       carry_abandon_valid,
+  input  logic [3:0][10:0] carry_abandon_slot,
 
   // parity error injection
   input  logic             parity_inject,
@@ -120,6 +122,10 @@ module slot_bank #(
   logic [3:0]       post_local;
   logic [3:0][7:0]  post_address;
   logic [3:0]       post_bad;
+  logic [3:0]       abandon_local;
+  logic [3:0][7:0]  abandon_address;
+  logic [3:0]       post_abandon;
+  logic [3:0][7:0]  post_abandon_address;
   logic [15:0]      done_row;
   logic [15:0]      done_column;
   logic             read_seen;
@@ -246,19 +252,24 @@ module slot_bank #(
   for (genvar p = 0; p < 4; p++) begin : g_post
     assign carry_local[p] = carry_valid[p] && carry_slot[p][10:8] == BANK_INDEX;
     assign carry_address[p] = carry_slot[p][7:0];
+    assign abandon_local[p] = carry_abandon_valid[p] && carry_abandon_slot[p][10:8] == BANK_INDEX;
+    assign abandon_address[p] = carry_abandon_slot[p][7:0];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       post_local <= '0;
+      post_abandon <= '0;
     end else begin
       post_local <= carry_local;
+      post_abandon <= abandon_local;
     end
   end
 
   always_ff @(posedge clk) begin
     post_address <= carry_address;
     post_bad <= carry_bad;
+    post_abandon_address <= abandon_address;
   end
 
   slot_verdicts u_verdicts (
@@ -268,6 +279,8 @@ module slot_bank #(
     .post_valid(post_local),
     .post_address(post_address),
     .post_bad(post_bad),
+    .abandon_valid(post_abandon),
+    .abandon_address(post_abandon_address),
     .row_select(done_row),
     .column_select(done_column),
     .clear_valid(done_valid),

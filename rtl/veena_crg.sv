@@ -99,17 +99,22 @@ module veena_crg #(
   logic [3:0]       lane_vd_valid;
   logic [3:0][10:0] lane_vd_slot;
   logic [3:0]       lane_vd_bad;
+  logic [3:0]       lane_vd_abandon_valid;
+  logic [3:0][10:0] lane_vd_abandon_slot;
   logic [3:0]       lane_rsd_valid;
   logic [3:0][15:0] lane_rsd_value;
   logic [3:0]       lane_bad;
   logic [3:0]       lane_dropped;
   logic [3:0]       lane_framing;
   logic [3:0]       lane_slot_range;
+  logic [3:0]       lane_abandon_slot_range;
 
   // verdict transport
   logic [3:0]       carry_valid;
   logic [3:0][10:0] carry_slot;
   logic [3:0]       carry_bad;
+  logic [3:0]       carry_abandon_valid;
+  logic [3:0][10:0] carry_abandon_slot;
 
   // residue retiming
   logic [3:0]       residue_valid;
@@ -207,6 +212,8 @@ module veena_crg #(
     .vd_valid(lane_vd_valid[0]),
     .vd_slot(lane_vd_slot[0]),
     .vd_bad(lane_vd_bad[0]),
+    .vd_abandon_valid(lane_vd_abandon_valid[0]),
+    .vd_abandon_slot(lane_vd_abandon_slot[0]),
     .rsd_valid(lane_rsd_valid[0]),
     .rsd_value(lane_rsd_value[0]),
     .ev_bad(lane_bad[0]),
@@ -231,6 +238,8 @@ module veena_crg #(
     .vd_valid(lane_vd_valid[1]),
     .vd_slot(lane_vd_slot[1]),
     .vd_bad(lane_vd_bad[1]),
+    .vd_abandon_valid(lane_vd_abandon_valid[1]),
+    .vd_abandon_slot(lane_vd_abandon_slot[1]),
     .rsd_valid(lane_rsd_valid[1]),
     .rsd_value(lane_rsd_value[1]),
     .ev_bad(lane_bad[1]),
@@ -255,6 +264,8 @@ module veena_crg #(
     .vd_valid(lane_vd_valid[2]),
     .vd_slot(lane_vd_slot[2]),
     .vd_bad(lane_vd_bad[2]),
+    .vd_abandon_valid(lane_vd_abandon_valid[2]),
+    .vd_abandon_slot(lane_vd_abandon_slot[2]),
     .rsd_valid(lane_rsd_valid[2]),
     .rsd_value(lane_rsd_value[2]),
     .ev_bad(lane_bad[2]),
@@ -279,6 +290,8 @@ module veena_crg #(
     .vd_valid(lane_vd_valid[3]),
     .vd_slot(lane_vd_slot[3]),
     .vd_bad(lane_vd_bad[3]),
+    .vd_abandon_valid(lane_vd_abandon_valid[3]),
+    .vd_abandon_slot(lane_vd_abandon_slot[3]),
     .rsd_valid(lane_rsd_valid[3]),
     .rsd_value(lane_rsd_value[3]),
     .ev_bad(lane_bad[3]),
@@ -316,20 +329,24 @@ module veena_crg #(
   always_ff @(posedge clk) begin
     if (!verdict_reset_n) begin
       carry_valid <= '0;
+      carry_abandon_valid <= '0;
     end else begin
       carry_valid <= lane_vd_valid;
+      carry_abandon_valid <= lane_vd_abandon_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     carry_slot <= lane_vd_slot;
     carry_bad <= lane_vd_bad;
+    carry_abandon_slot <= lane_vd_abandon_slot;
   end
 
   // count verdicts to slots that do not exist
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       lane_slot_range[n] = carry_valid[n] && {1'b0, carry_slot[n]} >= 12'(SLOTS);
+      lane_abandon_slot_range[n] = carry_abandon_valid[n] && {1'b0, carry_abandon_slot[n]} >= 12'(SLOTS);
     end
   end
 
@@ -440,6 +457,8 @@ module veena_crg #(
       .carry_valid(carry_valid),
       .carry_slot(carry_slot),
       .carry_bad(carry_bad),
+      .carry_abandon_valid(carry_abandon_valid),
+      .carry_abandon_slot(carry_abandon_slot),
       .parity_inject(inject_armed),
       .parity_inject_used(bank_inject_used[b]),
       .done_valid(done_valid[b]),
@@ -509,6 +528,7 @@ module veena_crg #(
     .lane_dropped(lane_dropped),
     .lane_framing(lane_framing),
     .lane_slot_range(lane_slot_range),
+    .lane_abandon_slot_range(lane_abandon_slot_range),
     .rs_slot_range(rs_slot_range),
     .rs_framing(rs_framing),
     .residue_mismatch(residue_mismatch),

@@ -32,13 +32,14 @@ set finalize_area [expr {[cell_area u_finalize.*] + [cell_area u_queue.*]}]
 set fold_area [expr {[cell_area u_reduced_input.*] + [cell_area u_fold.*]}]
 set ring_area [cell_area u_ring.*]
 
-# Size the L from the placed area at 50% utilization
-# The lane tiles count whole, since each holds its own cells at 50%. The L is three quarters of a 2h by h box.
+# Take the L of the RTL freeze
+# The specification fixed it from the placed area at 50% utilization, with each lane tile counted whole, as three
+# quarters of a 2h by h box. The cells added since then raise the starting utilization instead of the outline.
 set placed_area [expr {[cell_area] + $macro_area}]
 set lane_area [expr {[llength $lanes] * $lane_width * $lane_height}]
-set height [snap_up [expr {sqrt(($lane_area + $placed_area / $utilization) / 1.5)}] 0.54]
+set height 156.60
 
-# Grow the L until the south edge holds finalize and the far banks and the fold fits above them
+# Check that the south edge holds finalize and the far banks and that the fold fits above them
 # The west banks stand 42 um tall beside the lanes and must leave the residue registers room before the notch.
 # Finalize and the far banks share one height, chosen so that their widths fill the south edge up to the east
 # side, and the fold takes the band above them. A far bank is sized at 50%, below a west bank's 75%, because its
@@ -47,22 +48,20 @@ set height [snap_up [expr {sqrt(($lane_area + $placed_area / $utilization) / 1.5
 # 60% the strips were 75% full. The global routing overflow in them went only with shorter placed wires.
 set west_bank_width [expr {$bank_area / $west_bank_utilization / $macro_height}]
 set south_start [expr {$margin + $lane_width + 1.0 + $west_bank_width + 1.0}]
-while {1} {
-  set south_height [expr {($finalize_area / $utilization + $far_banks * $bank_area / $far_bank_utilization) \
-                          / (2 * $height - $margin - $south_start)}]
-  set south_height [snap_up [expr {max($south_height, $macro_height + $macro_halo)}] 0.27]
-  set fold_band [expr {$height / 2 - $south_height}]
-  if {$fold_band * $height * $utilization >= $fold_area && $lane_gap + 4 * $lane_height <= $height - 2 * $margin
-      && $south_start + 8.0 <= $height - $margin} {
-    break
-  }
-  set height [expr {$height + 0.54}]
+set south_height [expr {($finalize_area / $utilization + $far_banks * $bank_area / $far_bank_utilization) \
+                        / (2 * $height - $margin - $south_start)}]
+set south_height [snap_up [expr {max($south_height, $macro_height + $macro_halo)}] 0.27]
+set fold_band [expr {$height / 2 - $south_height}]
+if {$fold_band * $height * $utilization < $fold_area || $lane_gap + 4 * $lane_height > $height - 2 * $margin
+    || $south_start + 8.0 > $height - $margin} {
+  error "floorplan: the regions do not fit the L of $height um"
 }
 set width [expr {2 * $height}]
 set notch_x $height
 set notch_y [expr {$height / 2}]
-puts [format "floorplan: %.0f um2 of cells and macros, %.0f um2 of lanes, L of %.2f x %.2f um with a %.2f um south band" \
-  $placed_area $lane_area $width $height $south_height]
+puts [format "floorplan: %.0f um2 of cells and macros, %.0f um2 of lanes, L of %.2f x %.2f um with a %.2f um south band, %.1f%% starting utilization" \
+  $placed_area $lane_area $width $height $south_height \
+  [expr {100.0 * $placed_area / (0.75 * $width * $height - $lane_area)}]]
 
 # Make the L with rows only inside it
 initialize_floorplan -site asap7sc7p5t \
