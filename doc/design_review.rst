@@ -1,7 +1,7 @@
 Veena-CRG design review
 =======================
 
-The plan of Veena-CRG was reviewed before any design work by reading it from three sides: ordinary operation, limits and mode changes, and budgets. The reviewers had no part in the plan and read it against the Veena-CRG statement of work and the plan only. Each fault was reported with a concrete case that fails, and the plan was then fixed. The Veena-CRG specification is the fixed plan. A second reading of the plan and the statement of work found the cases SR-1 to SR-4, which are entered in the same way. The table keeps the result, and each finding names the testbench run (by its ``+test`` argument) or the check that covers it.
+The plan of Veena-CRG was reviewed before any design work by reading it from three sides: ordinary operation, limits and mode changes, and budgets. The reviewers had no part in the plan and read it against the Veena-CRG statement of work and the plan only. Each fault was reported with a concrete case that fails, and the plan was then fixed. The Veena-CRG specification is the fixed plan. A second reading of the plan and the statement of work found the cases SR-1 to SR-4, and a reading of the interface against the statement of work after the first layout found SR-5. They are entered in the same way. The table keeps the result, and each finding names the testbench run (by its ``+test`` argument) or the check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,8 @@ The plan of Veena-CRG was reviewed before any design work by reading it from thr
      - medium
      - Sign-off counts each lane copy at the top with the power of the lane's own sign-off run, and its levels check needs that run to pass on the same layout. The top's analysis therefore reads the lanes' power, and the top's configuration sets no figure of its own for them.
      - the top's sign-off drop analysis, which has not run yet because the top is not routed
+   * - SR-5
+     - Lane 0 posts a good verdict for slot S. Lane 1 sends a packet to S on context 7 whose second chunk loses its second beat, with nothing after it on that context. The lane abandons the packet without a verdict, S completes with status 0, and the output built from a broken input leaves under a new CRC. A packet abandoned by a new start, or one whose start beat is lost, does the same.
+     - high
+     - The context word keeps the slot of the packet's start beat. A packet abandoned by a new start or by a missing second beat posts a bad verdict to that slot, and a dropped chunk with an end beat posts one to the end beat's slot. A second posting port on each lane carries the verdict of a packet abandoned by a new start, since that beat can also end or cut its own packet.
+     - ``+test=ingress_verdicts``: the three cases on slots that also hold a good packet, a start beat that abandons a packet and ends or cuts its own, both verdicts of one beat out of range, and the posting edge of each kind of deciding beat

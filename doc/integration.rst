@@ -151,13 +151,13 @@ Neighbours
 
 The block relies on these properties of its neighbours (Veena-CRG interface, section Integration assumptions). The hardware counts what it can see of a violation, but it cannot correct it, so you must hold them at the chip level.
 
-* The reduction unit delivers the completing segment of a slot at least 16 cycles after the last ingress end beat of that slot.
+* The reduction unit delivers the completing segment of a slot at least 16 cycles after the last ingress beat that decides a verdict for that slot: the end beat of each of its packets, or the beat that abandons one (Veena-CRG interface, section Verdicts).
 * Every segment is delivered once, in two beats.
 * A slot number is used again only after its completion record has been accepted.
 * Slot numbers are below 1,280. Register ``CONFIG`` returns the slot count.
 * The ring master has one request outstanding at a time.
 * The reduction unit and the egress packetizer are reset with the block's core domain, which they share. A neighbour that kept its own state across a core reset would return segments or wait for records of slots that no longer exist.
-* The ingress crossbar is not in the core domain, so before ``rst_n`` is released it discards every unsent packet of a slot that was open at the core reset. A lane verifies each packet whose start it sees, and would post the verdict of such a packet to the slot's next use.
+* The ingress crossbar is not in the core domain, so before ``rst_n`` is released it discards every unsent packet of a slot that was open at the core reset. A lane posts a verdict for every such packet whose start or end beat it sees, and the verdict would land on the slot's next use.
 * ``clk`` and ``ring_clk`` run at their stated frequencies, and ``test_mode`` and ``scan_en`` are low in functional operation.
 
 The reduced stream carries each output packet without its CRC field, so its length is 60 to 2,044 bytes. The egress packetizer appends ``cp_crc`` least significant byte first, and the packet that leaves is 64 to 2,048 bytes long.

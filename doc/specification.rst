@@ -137,7 +137,7 @@ The block has two levels. The ingress lane ``crg_lane`` is a hardened partition,
      - 1,142
    * - verdict table, each bank (``g_bank[n].u_bank.u_verdicts``)
      - veena_crg
-     - two flip-flops per slot (verdict seen, verdict bad), four posting ports, cleared at completion, 16 row clock gates
+     - two flip-flops per slot (verdict seen, verdict bad), eight posting ports, cleared at completion, 16 row clock gates
      - 3,415
    * - finalize (``u_finalize``)
      - veena_crg
@@ -190,21 +190,23 @@ Against the plan's estimate of 71,000 cells at 1,536 slots, the trial synthesis 
 Ingress lane
 ------------
 
-The lane registers the beat at its pins and masks the first chunk of a packet. The beat CRC is a 256-bit XOR tree, and the chunk combine multiplies the first beat's CRC by :math:`x^{256}` and adds the second. The context is taken from the first beat of a chunk and the slot from the end beat.
+The lane registers the beat at its pins and masks the first chunk of a packet. The beat CRC is a 256-bit XOR tree, and the chunk combine multiplies the first beat's CRC by :math:`x^{256}` and adds the second. The context is taken from the first beat of a chunk, and the slot from the start beat and from the end beat.
 
 Context loop
 ~~~~~~~~~~~~
 
-The state of each context (running CRC, chunk count and error flags, 64 bits) is held in one 64x64 1R1W macro per lane. The macro is read when beat 0 of a chunk arrives and written when the chunk has been folded. A chunk is one or two beats, so chunks of one context can follow each other at two cycles, and a read can then meet a chunk of the same context that is still between the read and the write.
+The state of each context (running CRC, chunk count and the slot of the packet's start beat, 49 of the 64 bits) is held in one 64x64 1R1W macro per lane. The macro is read when beat 0 of any chunk arrives, a start beat included, and written when the chunk has been folded. A chunk is one or two beats, so chunks of one context can follow each other at two cycles, and a read can then meet a chunk of the same context that is still between the read and the write.
 
 To cover this, the incoming context is compared with every pipeline stage between the read and the write, the write register included, and the newest match is forwarded (DR-2). Comparing only with the update register is not enough: a one-beat chunk of another context can sit in it while the earlier chunk of the incoming context is being written. The macro's result for a read and a write of one address at one edge is not relied on, and the simulation model returns X for it.
 
-The 64 context valid flags are flip-flops, not macro bits. They are cleared by reset, so the context macro needs no clearing sweep and a packet that starts in the first cycle after reset is verified. After a core reset a chunk of a context whose start the lane did not see is dropped without a verdict and counted (DR-9). The other framing cases are listed in the Veena-CRG interface, section Ingress lanes.
+The 64 context valid flags are flip-flops, not macro bits. They are cleared by reset, so the context macro needs no clearing sweep and a packet that starts in the first cycle after reset is verified. A chunk of a context whose start the lane did not see is dropped and counted (DR-9), and when it holds an end beat it posts a bad verdict to that beat's slot. A packet abandoned by a new start or by a missing second beat posts a bad verdict to the slot in its context word, so every packet that the lane sees reaches its slot's status (SR-5). The framing cases are listed in the Veena-CRG interface, section Ingress lanes.
 
 End of packet
 ~~~~~~~~~~~~~
 
 On the end beat the state is multiplied by :math:`x^{-8k}`, with the factor taken from a 64-entry table, and compared with the residue constant. A packet below 64 bytes or above 32 chunks is bad whatever its CRC. The verdict (slot, bad) goes to the top, which posts it in the verdict table at the edge given in the Veena-CRG interface, section Verdicts.
+
+A packet cut by a missing second beat and a dropped chunk with an end beat pass through the same stages with their verdict forced bad, and each is aligned to its deciding beat as a finished packet is to its end beat. A packet abandoned by a new start leaves on the lane's second verdict port (``vd_abandon_valid``, ``vd_abandon_slot``) through a delay line of the same length, because its start beat can also end or cut its own packet in the same cycle.
 
 Slot store
 ----------
@@ -260,9 +262,9 @@ After a core reset a sweep writes zeros into every entry of all banks in paralle
 Verdict table
 -------------
 
-The verdict table holds two flip-flops per slot, verdict seen and verdict bad. It is in flip-flops because all four lanes can post in one cycle, to any slot, which a single-port macro cannot take. Each lane has a posting port, and posts to one slot in one cycle are all recorded, the slot being bad if any of them is bad. The rows are clock gated.
+The verdict table holds two flip-flops per slot, verdict seen and verdict bad. It is in flip-flops because all four lanes can post two verdicts each in one cycle, to any slot, which a single-port macro cannot take. Each lane has two posting ports, one for its end check and one for abandoned packets, and posts to one slot in one cycle are all recorded, the slot being bad if any of them is bad. An abandoned packet's post sets only the bad flag, and the table reads a bad flag as seen, so the second port adds one decoded term to each slot's bad flag alone. The rows are clock gated.
 
-The verdict of a packet whose end beat is presented in cycle *n* is loaded into the lane's output register at edge *n* + 8, passes two transport stages (the second one inside each bank, next to its table), and is posted in the table at edge *n* + 11. The completing segment whose second beat is presented in cycle *s* takes its slot's bits as they stand after edge *s* + 7 and clears them at edge *s* + 8, one edge after the bank's write-back, which keeps the clear off the macro read path. A post at the clearing edge wins over the clear, so a verdict posted at edge *s* + 8 or later stays for the slot's next use. At the ports a verdict therefore counts for a completion whose second beat is presented in cycle *n* + 4 or later. The outcome of every event that meets another on one slot is in the Veena-CRG interface, section Requests that meet on one resource.
+A verdict whose deciding beat is presented in cycle *n* is loaded into the lane's output register at edge *n* + 8, passes two transport stages (the second one inside each bank, next to its table), and is posted in the table at edge *n* + 11. The completing segment whose second beat is presented in cycle *s* takes its slot's bits as they stand after edge *s* + 7 and clears them at edge *s* + 8, one edge after the bank's write-back, which keeps the clear off the macro read path. A post at the clearing edge wins over the clear, so a verdict posted at edge *s* + 8 or later stays for the slot's next use. At the ports a verdict therefore counts for a completion whose second beat is presented in cycle *n* + 4 or later. The outcome of every event that meets another on one slot is in the Veena-CRG interface, section Requests that meet on one resource.
 
 Finalize and completion queue
 -----------------------------
@@ -344,7 +346,7 @@ The modes are func and shift, and both clocks run at 100 MHz in shift. The SDC c
 
 ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own clocks. Each is registered at its pin and passed through pipelined register stages, the last of them local to each region (the lanes register the second stage at their own pin, and each bank registers it once for its controller and once for each row of its verdict table). All flip-flops use a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The release edge of every port is stated in the Veena-CRG interface, section Reset behaviour (DR-11).
 
-A core reset is a reset of the slice's core clock domain, which the reduction unit and the egress packetizer share (DR-9). It discards all slot state, verdicts, pipelines and the completion queue, starts the bank sweep, and leaves the ring node running. A ring reset alone drops the frame in flight and leaves the core unchanged. The crossbar is not in the core domain, so a lane would post the verdict of a packet of an old slot that starts after the release to that slot's next use. The integration assumptions therefore require the crossbar to discard, before the release, every unsent packet of a slot that was open at the reset.
+A core reset is a reset of the slice's core clock domain, which the reduction unit and the egress packetizer share (DR-9). It discards all slot state, verdicts, pipelines and the completion queue, starts the bank sweep, and leaves the ring node running. A ring reset alone drops the frame in flight and leaves the core unchanged. The crossbar is not in the core domain, so a lane would post the verdict of a packet of an old slot that starts or ends after the release to that slot's next use. The integration assumptions therefore require the crossbar to discard, before the release, every unsent packet of a slot that was open at the reset.
 
 Latency
 -------
