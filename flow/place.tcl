@@ -26,6 +26,14 @@ set_dont_use $dont_use_cells
 set tech [[ord::get_db] getTech]
 set_routing_layers -signal [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 
+# Keep the test enables untouched until their trees are built after global placement
+# The timing-driven placer's repair chains buffers along such a net, which put a nanosecond on the enable's path.
+# Taking those buffers out again after global placement made the next repair_design crash.
+set enable_nets [lmap port {scan_en test_mode} {[$block findBTerm $port] getNet}]
+foreach net $enable_nets {
+  $net setDoNotTouch 1
+}
+
 # Buffer the ports and split tie cells
 # Ports wired straight to a hardened block are left alone, because the block buffers them at its own pins.
 set block_nets {}
@@ -377,46 +385,10 @@ proc buffer_tree {net leaf_master upper_master leaf_limit upper_limit} {
   puts "place: [$net getName] buffered as a tree of [join $counts {, }] buffers from the loads up"
 }
 
-# Take out the buffers below a net, joining their loads to the net itself
-proc remove_buffers {net} {
-  set block [ord::get_db_block]
-  set loads {}
-  set buffers {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue next]
-    foreach iterm [$next getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        lappend queue [[$inst findITerm Y] getNet]
-      } else {
-        lappend loads $iterm
-      }
-    }
-  }
-  set nets [lmap inst $buffers {[$inst findITerm Y] getNet}]
-  foreach inst $buffers {
-    odb::dbInst_destroy $inst
-  }
-  foreach iterm $loads {
-    $iterm connect $net
-  }
-  foreach old $nets {
-    odb::dbNet_destroy $old
-  }
-  return [llength $buffers]
-}
-
 # Buffer the test enables as trees before any repair
-# Each drives every scan flop or clock gate. The timing-driven placer's repair chains buffers along such a net,
-# which put a nanosecond on the enable's path, so those buffers are taken out and a tree is built in their place.
-foreach port {scan_en test_mode} {
-  set net [[$block findBTerm $port] getNet]
-  puts "place: $port had [remove_buffers $net] buffers"
+# Each drives every scan flop or clock gate.
+foreach net $enable_nets {
+  $net setDoNotTouch 0
   buffer_tree $net BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R 32 12
 }
 

@@ -234,6 +234,7 @@ proc chain_start {index blocks} {
 proc stitch_chains {flops entries blocks} {
   set block [ord::get_db_block]
   set lengths {}
+  set old_links {}
   foreach entry $entries {
     lassign $entry index count
     set chain [lrange $flops 0 [expr {$count - 1}]]
@@ -247,6 +248,9 @@ proc stitch_chains {flops entries blocks} {
     set net [chain_start $index $blocks]
     foreach flop $chain {
       set scan_input [$flop findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        lappend old_links [[$scan_input getNet] getName]
+      }
       $scan_input disconnect
       $scan_input connect $net
       set output [$flop findITerm QN]
@@ -264,5 +268,39 @@ proc stitch_chains {flops entries blocks} {
     $buffer_input connect $net
     lappend lengths [llength $chain]
   }
+  remove_unloaded_buffers $old_links
   return $lengths
+}
+
+# Take out the buffers that drive nothing once the chains are stitched again
+# Timing-driven global placement can buffer a scan link, and the new chain order leaves that buffer driving
+# nothing.
+proc remove_unloaded_buffers {names} {
+  set block [ord::get_db_block]
+  while {[llength $names]} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    puts "scan: removed [$driver getName], left without a load"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      lappend names [$input getName]
+    }
+  }
 }
