@@ -71,6 +71,7 @@
       "+test=workload",
       "+test=known",
       "+test=ingress",
+      "+test=ingress_verdicts",
       "+test=reduced",
       "+test=completion",
       "+test=edges",

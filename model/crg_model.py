@@ -234,9 +234,10 @@ class Record:
 
 
 class IngressPacket:
-    def __init__(self):
+    def __init__(self, slot):
         self.state = CRC_SEED
         self.chunks = 0
+        self.slot = slot
 
 
 class Lane:
@@ -249,15 +250,25 @@ class Lane:
     def count(self, name):
         self.block.count(f"LANE{self.index}_{name}")
 
-    def abandon(self, context):
-        del self.contexts[context]
+    def post(self, cycle, slot, bad):
+        # post a verdict decided by the beat of this cycle
+        self.block.verdicts.append((self.index, slot, bad, cycle + VERDICT_POST))
+        if slot >= self.block.slots:
+            self.count("SLOT_RANGE")
+            return
+        self.block.pending_verdicts.append((cycle + VERDICT_POST, slot, bad))
+
+    def abandon(self, cycle, context):
+        # post bad to the slot of the start beat
+        packet = self.contexts.pop(context)
         self.count("FRAMING")
+        self.post(cycle, packet.slot, True)
 
     def settle(self, cycle):
-        # end a chunk whose second beat did not come
+        # end a chunk whose second beat did not come, decided by its first beat
         if self.first_beat is not None and cycle > self.first_beat["cycle"] + 1:
             if not self.first_beat["dropped"]:
-                self.abandon(self.first_beat["context"])
+                self.abandon(self.first_beat["cycle"], self.first_beat["context"])
             self.first_beat = None
 
     def beat(self, cycle, start, end, count, context, slot, data):
@@ -272,14 +283,16 @@ class Lane:
         dropped = False
         if start:
             if context in self.contexts:
-                self.abandon(context)
-            self.contexts[context] = IngressPacket()
+                self.abandon(cycle, context)
+            self.contexts[context] = IngressPacket(slot)
         elif context not in self.contexts:
             dropped = True
             self.count("DROPPED")
 
         if end:
-            if not dropped:
+            if dropped:
+                self.post(cycle, slot, True)
+            else:
                 count = valid_bytes(count)
                 self.chunk(cycle, context, keep_bytes(data, count) + bytes(32), count, slot, True)
             return
@@ -289,6 +302,8 @@ class Lane:
         first_beat = self.first_beat
         self.first_beat = None
         if first_beat["dropped"]:
+            if end:
+                self.post(cycle, slot, True)
             return
         if end:
             count = valid_bytes(count)
@@ -315,11 +330,7 @@ class Lane:
         bad = register != self.block.residue_constant or length < MIN_LENGTH or packet.chunks > MAX_CHUNKS
         if bad:
             self.count("BAD")
-        self.block.verdicts.append((self.index, slot, bad, cycle + VERDICT_POST))
-        if slot >= self.block.slots:
-            self.count("SLOT_RANGE")
-            return
-        self.block.pending_verdicts.append((cycle + VERDICT_POST, slot, bad))
+        self.post(cycle, slot, bad)
 
 
 class SlotState:
@@ -583,6 +594,10 @@ def ingress_beats(packet, context, slot, random_source):
                 "slot": slot if end else random_source.randrange(2048),
                 "data": bytes(data) + noise,
             })
+
+            # name the slot on the start beat too
+            if beats[-1]["start"]:
+                beats[-1]["slot"] = slot
         beats[-len(halves)]["chunk_start"] = True
     return beats
 
@@ -736,36 +751,113 @@ def test_lane_cases(checker, random_source):
     block = Block(slots=1280)
     cycle = 10
 
-    # drop a chunk on a context without a packet
+    # drop a chunk on a context without a packet, bad to the slot of its end beat
     packet = with_crc(random_packet(random_source, 124))
     beats = ingress_beats(packet, 3, 1, random_source)
     cycle = drive_ingress(block, 1, beats[2:], cycle)
-    checker.expect(block.counters["LANE1_DROPPED"] == 1 and not block.verdicts, "dropped chunk")
+    checker.expect(block.counters["LANE1_DROPPED"] == 1, "dropped chunk")
+    checker.expect(block.verdicts == [(1, 1, True, cycle - 1 + VERDICT_POST)], "verdict of a dropped end beat")
 
-    # abandon an open packet on a new start
-    cycle = drive_ingress(block, 1, beats[:2], cycle)
+    # abandon an open packet on a new start, bad to the slot of its start beat
+    opened = ingress_beats(packet, 3, 12, random_source)
+    cycle = drive_ingress(block, 1, opened[:2], cycle)
+    decided = cycle
     cycle = drive_ingress(block, 1, beats, cycle)
     checker.expect(block.counters["LANE1_FRAMING"] == 1, "start on an open context")
-    checker.expect([item[1:3] for item in block.verdicts] == [(1, False)], "verdict after restart")
+    checker.expect([item[1:] for item in block.verdicts[1:]] ==
+                   [(12, True, decided + VERDICT_POST), (1, False, cycle - 1 + VERDICT_POST)], "verdicts after restart")
 
-    # abandon a chunk whose second beat does not come
-    cycle = drive_ingress(block, 1, beats[:1], cycle) + 1
+    # abandon a chunk whose second beat does not come, decided by its first beat
+    decided = cycle
+    cycle = drive_ingress(block, 1, opened[:1], cycle) + 1
     cycle = drive_ingress(block, 1, beats, cycle)
     checker.expect(block.counters["LANE1_FRAMING"] == 2, "missing second beat")
-    checker.expect(len(block.verdicts) == 2, "verdict after a missing second beat")
+    checker.expect([item[1:] for item in block.verdicts[3:]] ==
+                   [(12, True, decided + VERDICT_POST), (1, False, cycle - 1 + VERDICT_POST)],
+                   "verdicts after a missing second beat")
 
     # judge short and long packets bad
     short = with_crc(random_packet(random_source, 56))
     cycle = drive_ingress(block, 1, ingress_beats(short, 4, 2, random_source), cycle)
     long = with_crc(random_packet(random_source, 2048 + 60))
     cycle = drive_ingress(block, 1, ingress_beats(long, 5, 3, random_source), cycle)
-    checker.expect([item[2] for item in block.verdicts[2:]] == [True, True], "short and long packets")
+    checker.expect([item[2] for item in block.verdicts[5:]] == [True, True], "short and long packets")
+    checker.expect(block.counters["LANE1_BAD"] == 2, "LANE1_BAD counts only the CRC and length checks")
 
-    # count a slot out of range without posting it
+    # count a slot out of range without posting it, a bad packet in both counters
     cycle = drive_ingress(block, 1, ingress_beats(packet, 6, 1280, random_source), cycle)
     checker.expect(block.counters["LANE1_SLOT_RANGE"] == 1, "slot range count")
     checker.expect(all(item[1] != 1280 for item in block.pending_verdicts), "slot range not posted")
-    checker.expect(block.counters["LANE1_BAD"] == 2, "LANE1_BAD")
+    flipped = bytearray(packet)
+    flipped[-1] ^= 0x01
+    cycle = drive_ingress(block, 1, ingress_beats(bytes(flipped), 6, 2047, random_source), cycle)
+    checker.expect(block.counters["LANE1_SLOT_RANGE"] == 2 and block.counters["LANE1_BAD"] == 3,
+                   "bad packet out of range")
+
+    # decide two verdicts with a start beat that also ends its packet
+    tiny = with_crc(random_packet(random_source, 28))
+    cycle = drive_ingress(block, 1, ingress_beats(packet, 8, 20, random_source)[:2], cycle)
+    decided = cycle
+    cycle = drive_ingress(block, 1, ingress_beats(tiny, 8, 21, random_source), cycle)
+    checker.expect([item[1:] for item in block.verdicts[-2:]] ==
+                   [(20, True, decided + VERDICT_POST), (21, True, decided + VERDICT_POST)],
+                   "two verdicts of a start beat with its end")
+    checker.expect(block.counters["LANE1_FRAMING"] == 3 and block.counters["LANE1_BAD"] == 4,
+                   "counts of a start beat with its end")
+
+    # and with a start beat that is not followed by a valid beat
+    cycle = drive_ingress(block, 1, ingress_beats(packet, 8, 20, random_source)[:2], cycle)
+    decided = cycle
+    cycle = drive_ingress(block, 1, ingress_beats(packet, 8, 22, random_source)[:1], cycle) + 1
+    block.advance(cycle)
+    checker.expect([item[1:] for item in block.verdicts[-2:]] ==
+                   [(20, True, decided + VERDICT_POST), (22, True, decided + VERDICT_POST)],
+                   "two verdicts of a start beat without a second beat")
+    checker.expect(block.counters["LANE1_FRAMING"] == 5, "counts of a start beat without a second beat")
+
+    # count both verdicts of one beat out of range
+    cycle = drive_ingress(block, 1, ingress_beats(packet, 9, 1300, random_source)[:2], cycle)
+    cycle = drive_ingress(block, 1, ingress_beats(tiny, 9, 1400, random_source), cycle)
+    checker.expect(block.counters["LANE1_SLOT_RANGE"] == 4, "two verdicts out of range in one cycle")
+    checker.expect(all(item[1] < 1280 for item in block.pending_verdicts), "verdicts out of range not posted")
+
+
+def test_unverified_packets(checker, random_source):
+    checker.section("packets that a lane sees but cannot verify, at 1,280 and 2,048 slots")
+    cases = [
+        ("second beat lost, nothing after", 7, [0, 1, 2], True, 1, 0, [2]),
+        ("one beat lost, the rest sent", 9, [0, 1, 2, 4, 5, 6, 7], True, 1, 2, [2, 7]),
+        ("start lost", 11, list(range(8)), False, 0, 4, [7]),
+    ]
+    for slots in (1280, 2048):
+        for name, context, sent, start, framing, dropped, deciding in cases:
+            block = Block(slots=slots)
+            slot = random_source.randrange(slots)
+
+            # send a good 192-byte packet on lane 0, every beat naming the slot
+            good = ingress_beats(with_crc(random_packet(random_source, 188)), 5, slot, random_source)
+            cycle = drive_ingress(block, 0, [dict(beat, slot=slot) for beat in good], 100) + 2
+
+            # send the beats of a good 256-byte packet that lane 1 sees
+            faulty = ingress_beats(with_crc(random_packet(random_source, 252)), context, slot, random_source)
+            for index in sent:
+                beat = faulty[index]
+                block.ingress_beat(1, cycle + index, start and index == 0, beat["end"], beat["count"],
+                                   beat["context"], slot, beat["data"])
+            last = cycle + sent[-1]
+
+            # return a 200-byte output packet, segments in order
+            output = random_packet(random_source, 200)
+            drive_packet(block, last + 17, output, slot, [0, 1, 2, 3], random_source)
+            record = block.records[-1]
+            label = f"{name}, {slots} slots"
+            checker.expect(record.slot == slot and record.status == STATUS_BAD and record.crc == invariant_crc(output),
+                           f"{label}: {record}")
+            checker.expect([item[1:] for item in block.verdicts if item[0] == 1] ==
+                           [(slot, True, cycle + index + VERDICT_POST) for index in deciding],
+                           f"{label}: verdicts of lane 1")
+            checker.expect((block.counters["LANE1_FRAMING"], block.counters["LANE1_DROPPED"],
+                            block.counters["LANE1_BAD"]) == (framing, dropped, 0), f"{label}: counters")
 
 
 def post_good(block, lane, cycle, slot, context, random_source):
@@ -840,12 +932,14 @@ def test_dr9(checker, random_source):
     block.ingress_beat(2, release_edge + 3, False, False, 0, 1, 3, long[32:64])
     checker.expect(block.counters["LANE2_DROPPED"] == 1, "beat after the window taken as a first beat")
 
-    # continue the cut packet and start a new one in the first cycle
+    # continue the cut packet, whose dropped end beat posts bad to slot 8, and start a new one in the first cycle
     fresh = with_crc(random_packet(random_source, 124))
     cycle = drive_ingress(block, 0, ingress_beats(fresh, 2, 7, random_source), cycle)
     cycle = drive_ingress(block, 1, long_beats[4:], cycle)
     checker.expect(block.counters["LANE1_DROPPED"] == 3, "dropped chunks counted")
-    checker.expect(block.counters["LANE0_BAD"] == 0 and len(block.pending_verdicts) == 1, "fresh verdict")
+    checker.expect(block.counters["LANE0_BAD"] == 0 and block.counters["LANE1_BAD"] == 0, "no packet checked bad")
+    checker.expect(sorted(item[1:] for item in block.pending_verdicts) == [(7, False), (8, True)],
+                   "fresh verdict and the dropped end beat's")
 
     # refill slot 7 after the sweep
     cycle = max(cycle, release_edge + SWEEP_READY)
@@ -892,9 +986,9 @@ def test_dr10(checker, random_source):
     late = bytearray(with_crc(random_packet(random_source, 124)))
     late[-2] ^= 4
     half_one = cycle + 1
-    block.ingress_beat(2, half_one - 5, True, False, 0, 3, 0, late[0:32])
+    block.ingress_beat(2, half_one - 5, True, False, 0, 3, 11, late[0:32])
     block.ingress_beat(2, half_one - 4, False, True, 32, 0, 11, late[32:64])
-    block.ingress_beat(1, half_one - 4, True, False, 0, 3, 0, late[0:32])
+    block.ingress_beat(1, half_one - 4, True, False, 0, 3, 11, late[0:32])
     block.ingress_beat(1, half_one - 3, False, True, 32, 0, 11, late[32:64])
     checker.expect(block.pending_verdicts[-1][0] == half_one + 8, "late verdict posted at n+8")
     cycle = drive_packet(block, cycle, packet, 11, [0], random_source)
@@ -1019,7 +1113,7 @@ def self_test(broken):
     checker = Checker()
     random_source = random.Random(20240611)
     tests = [test_arithmetic, test_beats, test_lengths, test_residues, test_dr1, test_lane_cases,
-             test_dr3, test_dr4, test_dr9, test_dr10, test_reduced_cases, test_output_lengths]
+             test_unverified_packets, test_dr3, test_dr4, test_dr9, test_dr10, test_reduced_cases, test_output_lengths]
     for test in tests:
         before = checker.failures
         try:

@@ -292,6 +292,7 @@ module veena_crg_tb;
   int context_chunks [LANES][64];
   int context_length [LANES][64];
   bit [31:0] context_crc [LANES][64];
+  bit [10:0] context_slot [LANES][64];
   bit [LANES-1:0] model_second_due = '0;
   bit [LANES-1:0] model_chunk_dropped = '0;
   int model_chunk_context [LANES];
@@ -565,6 +566,11 @@ module veena_crg_tb;
       beat.bytes = 6'(random32());
       beat.operation = packet.operation;
 
+      // name the packet's slot on its start beat too
+      if (beat.start) begin
+        beat.slot = 11'(packet.slot);
+      end
+
       // encode the byte count, 32 also as 0 or above 32
       if (last) begin
         beat.bytes = 6'(remaining);
@@ -758,23 +764,40 @@ module veena_crg_tb;
       end
     endfunction
 
-    // close a packet and post its verdict
+    // post one verdict, decided by the beat of a given cycle
+    static function void post_verdict(input int lane, input int slot, input bit bad, input int decided);
+      int index;
+      if (slot >= slots) begin
+        count_event(REG_LANE_SLOT_RANGE + 8'(4 * lane));
+        return;
+      end
+
+      // Insert in edge order, because a missing second beat is seen one
+      // cycle after the beat that decides its verdict.
+      index = postings.size();
+      while (index > 0 && postings[index - 1].edge_cycle > decided + VERDICT_POST) begin
+        index--;
+      end
+      postings.insert(index, '{decided + VERDICT_POST, 11'(slot), bad});
+    endfunction
+
+    // close a packet at its end beat and post its verdict
     static function void context_finish(input int lane, input int context_id, input int slot, input int end_cycle);
       bit bad;
       context_open[lane][context_id] = 1'b0;
       bad = context_length[lane][context_id] < 64 || context_chunks[lane][context_id] > 32
             || context_crc[lane][context_id] != CRC_RESIDUE;
-      if (slot >= slots) begin
-        count_event(REG_LANE_SLOT_RANGE + 8'(4 * lane));
-        if (bad) begin
-          fail("bench: a bad verdict to a slot out of range has no stated count");
-        end
-      end else begin
-        if (bad) begin
-          count_event(REG_LANE_BAD + 8'(4 * lane));
-        end
-        postings.push_back('{end_cycle + VERDICT_POST, 11'(slot), bad});
+      if (bad) begin
+        count_event(REG_LANE_BAD + 8'(4 * lane));
       end
+      post_verdict(lane, slot, bad, end_cycle);
+    endfunction
+
+    // abandon an open packet, bad to the slot of its start beat
+    static function void context_abandon(input int lane, input int context_id, input int decided);
+      context_open[lane][context_id] = 1'b0;
+      count_event(REG_LANE_FRAMING + 8'(4 * lane));
+      post_verdict(lane, context_slot[lane][context_id], 1'b1, decided);
     endfunction
 
     static function int beat_byte_count(input ingress_beat_t beat);
@@ -788,8 +811,7 @@ module veena_crg_tb;
         if (model_second_due[lane]) begin
           model_second_due[lane] = 1'b0;
           if (!model_chunk_dropped[lane]) begin
-            context_open[lane][model_chunk_context[lane]] = 1'b0;
-            count_event(REG_LANE_FRAMING + 8'(4 * lane));
+            context_abandon(lane, model_chunk_context[lane], at_cycle - 1);
           end
         end
         return;
@@ -802,6 +824,9 @@ module veena_crg_tb;
       if (model_second_due[lane]) begin
         model_second_due[lane] = 1'b0;
         if (model_chunk_dropped[lane]) begin
+          if (beat.finish) begin
+            post_verdict(lane, beat.slot, 1'b1, at_cycle);
+          end
           return;
         end
         context_id = model_chunk_context[lane];
@@ -819,9 +844,10 @@ module veena_crg_tb;
       model_chunk_context[lane] = context_id;
       if (beat.start) begin
         if (context_open[lane][context_id]) begin
-          count_event(REG_LANE_FRAMING + 8'(4 * lane));
+          context_abandon(lane, context_id, at_cycle);
         end
         context_open[lane][context_id] = 1'b1;
+        context_slot[lane][context_id] = beat.slot;
         context_chunks[lane][context_id] = 0;
         context_length[lane][context_id] = 0;
         context_crc[lane][context_id] = CRC_SEED;
@@ -829,6 +855,9 @@ module veena_crg_tb;
         count_event(REG_LANE_DROPPED + 8'(4 * lane));
         model_chunk_dropped[lane] = 1'b1;
         model_second_due[lane] = !beat.finish;
+        if (beat.finish) begin
+          post_verdict(lane, beat.slot, 1'b1, at_cycle);
+        end
         return;
       end
       context_chunks[lane][context_id]++;
@@ -2048,6 +2077,240 @@ module veena_crg_tb;
       wait_quiet(10000);
     endtask
 
+    // schedule every beat of a packet in consecutive cycles, each naming its slot
+    static function int schedule_named_packet(input int lane, input ingress_packet packet, input int at_cycle);
+      int t;
+      t = at_cycle;
+      for (int chunk = 0; chunk < packet.chunks; chunk++) begin
+        for (int half = 0; half < chunk_beats(packet, chunk); half++) begin
+          schedule_named_beat(lane, packet, chunk, half, t, chunk == 0 && half == 0);
+          t++;
+        end
+      end
+      return t;
+    endfunction
+
+    // schedule one beat of a packet that names its slot, with or without ig_start
+    static function void schedule_named_beat(input int lane, input ingress_packet packet, input int chunk, input int half,
+                                             input int at_cycle, input bit start);
+      ingress_beat_t beat;
+      beat = packet_beat(packet, chunk, half, at_cycle);
+      beat.start = start;
+      beat.slot = 11'(packet.slot);
+      schedule_beat(lane, beat);
+    endfunction
+
+    // a free slot in the verdict row of another
+    static function int row_neighbour(input int slot);
+      int candidate;
+      for (int column = 0; column < 16; column++) begin
+        candidate = slot / 16 * 16 + column;
+        if (candidate < slots && !slot_reserved[candidate]) begin
+          slot_reserved[candidate] = 1'b1;
+          return candidate;
+        end
+      end
+      return next_slot();
+    endfunction
+
+    // clear a lane's counters in the block and in the reference
+    static task clear_lane_counters(input int lane);
+      for (int offset = 0; offset < 4; offset++) begin
+        ring_write(REG_LANE_BAD + 8'(4 * lane + offset), 32'h0);
+        model_counter[REG_LANE_BAD + 4 * lane + offset] = 0;
+      end
+    endtask
+
+    // read a lane counter against the figure that a case must give
+    static task expect_lane_counter(input string name, input bit [7:0] address, input int expected);
+      bit [31:0] value;
+      if (model_counter[address] != expected) begin
+        fail($sformatf("bench: %s, the reference counts %0d in %s, the case gives %0d", name, model_counter[address],
+                       counter_name(address), expected));
+      end
+      ring_read(address, value);
+      if (value != expected) begin
+        fail($sformatf("%s: %s reads %0d, expected %0d", name, counter_name(address), value, expected));
+      end else begin
+        $display("cycle %0d: %s: %s reads %0d", cycle, name, counter_name(address), value);
+      end
+    endtask
+
+    // check the status of the last record taken for a slot
+    static function void expect_status(input string name, input int slot, input bit [3:0] expected);
+      if (!taken_status.exists(slot)) begin
+        fail($sformatf("%s: no record of slot %0d taken", name, slot));
+      end else if (taken_status[slot] != expected) begin
+        fail($sformatf("%s: record of slot %0d has status %04b, expected %04b", name, slot, taken_status[slot], expected));
+      end else begin
+        $display("cycle %0d: %s: record of slot %0d has status %04b", cycle, name, slot, taken_status[slot]);
+      end
+    endfunction
+
+    // A good 192-byte packet on lane 0, then a 256-byte packet on lane 1 of
+    // which only the beats in the mask are sent, then a 200-byte output packet
+    // whose segments start 17 cycles after the last ingress beat.
+    static task unverified_packet(input string name, input int context_id, input bit [7:0] sent, input bit start,
+                                  input int framing, input int dropped);
+      int slot;
+      int t;
+      int last;
+      ingress_packet good;
+      ingress_packet faulty;
+      slot = next_slot();
+      $display("ingress_verdicts: %s, lane 1 context %0d, slot %0d", name, context_id, slot);
+      clear_lane_counters(1);
+
+      // send the good packet, then the faulty one
+      good = make_ingress_packet(192, 5, slot, 1'b1);
+      t = schedule_named_packet(0, good, cycle + 5) + 2;
+      faulty = make_ingress_packet(256, context_id, slot, 1'b1);
+      last = t;
+      bytes_code_override = 32;
+      for (int b = 0; b < 8; b++) begin
+        if (sent[b]) begin
+          schedule_named_beat(1, faulty, b / 2, b % 2, t + b, start && b == 0);
+          last = t + b;
+        end
+      end
+      bytes_code_override = -1;
+
+      // return the output packet, segments in order
+      taken_status.delete(slot);
+      push_output(make_output_packet(slot, 200), 0, last + 17);
+      wait_quiet(3000);
+      expect_status(name, slot, STATUS_BAD);
+      expect_lane_counter(name, REG_LANE_FRAMING + 8'd4, framing);
+      expect_lane_counter(name, REG_LANE_DROPPED + 8'd4, dropped);
+      expect_lane_counter(name, REG_LANE_BAD + 8'd4, 0);
+    endtask
+
+    // A start beat on lane 1 to a context with an open packet, which ends in
+    // one beat (a short packet) or is not followed by a valid beat. It decides
+    // the open packet's verdict and its own in one cycle.
+    static task two_verdicts(input string name, input int context_id, input bit one_beat, input int first_slot,
+                             input int second_slot);
+      int t;
+      bit in_range;
+      ingress_packet open_packet;
+      ingress_packet second;
+      in_range = first_slot < slots && second_slot < slots;
+      $display("ingress_verdicts: %s, lane 1 context %0d, slots %0d and %0d", name, context_id, first_slot, second_slot);
+      clear_lane_counters(1);
+
+      // good packets of lane 0 to both slots in range
+      t = cycle + 5;
+      if (in_range) begin
+        t = schedule_named_packet(0, make_ingress_packet(192, 5, first_slot, 1'b1), t);
+        t = schedule_named_packet(0, make_ingress_packet(192, 6, second_slot, 1'b1), t) + 2;
+      end
+
+      // the open packet's first chunk, then the start beat
+      open_packet = make_ingress_packet(256, context_id, first_slot, 1'b1);
+      void'(schedule_chunk(1, open_packet, 0, t));
+      if (one_beat) begin
+        second = make_ingress_packet(32, context_id, second_slot, 1'b1);
+        void'(schedule_chunk(1, second, 0, t + 2));
+      end else begin
+        second = make_ingress_packet(256, context_id, second_slot, 1'b1);
+        schedule_beat(1, packet_beat(second, 0, 0, t + 2));
+      end
+
+      // complete the slots in range
+      if (in_range) begin
+        taken_status.delete(first_slot);
+        taken_status.delete(second_slot);
+        push_output(make_output_packet(first_slot, 200), 0, t + 19);
+        push_output(make_output_packet(second_slot, 200), 0, t + 19);
+      end
+      wait_quiet(3000);
+      if (in_range) begin
+        expect_status(name, first_slot, STATUS_BAD);
+        expect_status(name, second_slot, STATUS_BAD);
+      end
+      expect_lane_counter(name, REG_LANE_FRAMING + 8'd4, one_beat ? 1 : 2);
+      expect_lane_counter(name, REG_LANE_BAD + 8'd4, one_beat ? 1 : 0);
+      expect_lane_counter(name, REG_LANE_SLOT_RANGE + 8'd4, in_range ? 0 : 2);
+    endtask
+
+    // A verdict of one kind decided in cycle m - 4, taken by the completion
+    // whose second beat is in cycle m, and one decided in m - 3, taken by the
+    // slot's next use.
+    static task posting_edge(input string name, input int kind, input int context_id, inout int spare_slots[$]);
+      int slot;
+      int m;
+      int n;
+      ingress_packet packet;
+      ingress_packet next;
+      for (int k = 0; k < 2; k++) begin
+        slot = next_slot();
+        m = cycle + 20;
+        n = m - 4 + k;
+        $display("ingress_verdicts: %s decided in cycle m - %0d, slot %0d", name, 4 - k, slot);
+        case (kind)
+          0: schedule_beat(1, '{n, 1'b0, 1'b1, 6'd32, 6'(context_id), 11'(slot), random_beat(), 0});
+          1: begin
+            packet = make_ingress_packet(256, context_id, slot, 1'b1);
+            void'(schedule_chunk(1, packet, 0, n - 3));
+            spare_slots.push_back(next_slot());
+            next = make_ingress_packet(64, context_id, spare_slots[spare_slots.size() - 1], 1'b1);
+            void'(schedule_chunk(1, next, 0, n));
+          end
+          default: begin
+            packet = make_ingress_packet(256, context_id, slot, 1'b1);
+            void'(schedule_chunk(1, packet, 0, n - 3));
+            schedule_beat(1, packet_beat(packet, 1, 0, n));
+          end
+        endcase
+        taken_status.delete(slot);
+        push_output(make_output_packet(slot, 64), 0, m - 1);
+        wait_quiet(2000);
+        expect_status($sformatf("%s in m - %0d", name, 4 - k), slot, k == 0 ? STATUS_BAD : STATUS_NO_VERDICT);
+
+        // the next use takes what came late
+        if (k == 1) begin
+          taken_status.delete(slot);
+          push_output(make_output_packet(slot, 64), 0, 0);
+          wait_quiet(2000);
+          expect_status($sformatf("%s in m - 3, next use", name), slot, STATUS_BAD);
+        end
+      end
+    endtask
+
+    // packets that a lane sees but cannot verify
+    static task test_ingress_verdicts();
+      int spare_slots [$];
+      int first_slot;
+      int second_slot;
+
+      // one of the slot's input packets lost a beat or its start
+      unverified_packet("second beat lost, nothing after", 7, 8'b0000_0111, 1'b1, 1, 0);
+      unverified_packet("one beat lost, the rest sent", 9, 8'b1111_0111, 1'b1, 1, 2);
+      unverified_packet("start lost", 11, 8'b1111_1111, 1'b0, 0, 4);
+
+      // two verdicts of one lane in one cycle
+      first_slot = next_slot();
+      two_verdicts("start and end beat on an open context", 20, 1'b1, first_slot, next_slot());
+      first_slot = next_slot();
+      two_verdicts("start beat on an open context, no second beat", 21, 1'b0, first_slot, row_neighbour(first_slot));
+      if (slots < SLOT_LIMIT) begin
+        first_slot = random_range(slots, SLOT_LIMIT - 1);
+        do begin
+          second_slot = random_range(slots, SLOT_LIMIT - 1);
+        end while (second_slot == first_slot);
+        two_verdicts("both verdicts of a beat out of range", 22, 1'b1, first_slot, second_slot);
+      end else begin
+        $display("ingress_verdicts: note, SLOTS is %0d, so no slot is out of range", slots);
+      end
+
+      // posting edge of each new kind of verdict
+      posting_edge("dropped end beat", 0, 40, spare_slots);
+      posting_edge("start on an open context", 1, 41, spare_slots);
+      posting_edge("missing second beat", 2, 42, spare_slots);
+      complete_slots(spare_slots);
+      wait_quiet(3000);
+    endtask
+
     // noise that is never a zero byte
     static function bit [255:0] nonzero_noise();
       bit [255:0] value;
@@ -2829,7 +3092,7 @@ module veena_crg_tb;
         lane = (address - REG_LANE_BAD) / 4;
         case (address % 4)
           0: void'(schedule_packet(lane, make_ingress_packet(64, 10, sink_slot, 1'b0), t, 2));
-          1: schedule_beat(lane, '{t, 1'b0, 1'b1, 6'd32, 6'd62, 11'(random32()), random_beat(), 0});
+          1: schedule_beat(lane, '{t, 1'b0, 1'b1, 6'd32, 6'd62, 11'(sink_slot), random_beat(), 0});
           2: begin
             packet = make_ingress_packet(200, 11, sink_slot, 1'b1);
             schedule_beat(lane, packet_beat(packet, 0, 0, t));
@@ -2889,7 +3152,8 @@ module veena_crg_tb;
       end
       ring_expect(REG_CONTROL, 32'h0, "CONTROL after the errors");
 
-      // a distinct count in every counter
+      // A distinct count in every counter. The dropped end beats name the
+      // lanes' own slot, so that their verdicts add nothing to LANEn_SLOT_RANGE.
       $display("registers: a distinct count in every counter");
       lane_slot = next_slot();
       for (int lane = 0; lane < LANES; lane++) begin
@@ -2901,7 +3165,7 @@ module veena_crg_tb;
           queue_packet(lane, make_ingress_packet(64, 20 + k, slots + random_range(0, SLOT_LIMIT - 1 - slots), 1'b1));
         end
         for (int k = 0; k < lane + 9; k++) begin
-          schedule_beat(lane, '{lane_cursor[lane], 1'b0, 1'b1, 6'd10, 6'd62, 11'(random32()), random_beat(), 0});
+          schedule_beat(lane, '{lane_cursor[lane], 1'b0, 1'b1, 6'd10, 6'd62, 11'(lane_slot), random_beat(), 0});
           lane_cursor[lane] += 2;
         end
         for (int k = 0; k < lane + 14; k++) begin
@@ -3434,6 +3698,7 @@ module veena_crg_tb;
         context_chunks[lane][c] = 0;
         context_length[lane][c] = 0;
         context_crc[lane][c] = CRC_SEED;
+        context_slot[lane][c] = '0;
       end
     end
     for (int s = 0; s < SLOT_LIMIT; s++) begin
@@ -3450,6 +3715,7 @@ module veena_crg_tb;
       "workload": bench::test_workload();
       "known": bench::test_known();
       "ingress": bench::test_ingress();
+      "ingress_verdicts": bench::test_ingress_verdicts();
       "reduced": bench::test_reduced();
       "completion": bench::test_completion();
       "edges": bench::test_edges();
