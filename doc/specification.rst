@@ -10,7 +10,7 @@ The design and its place in the slice
 
 The slice's crossbar carries ingress packets to the reduction unit on four lanes. Veena-CRG taps each lane with one 256-bit beat per cycle and applies no backpressure. Packets on up to 64 contexts per lane interleave in 64-byte chunks. For each lane the block folds the masked packet into a CRC state held per context, checks that state at the end of the packet, and posts a verdict to the packet's output slot. The lane also computes the mod-3 residue of every 32-bit element and sends it to the reduction unit, which predicts from it the residues of its results.
 
-The reduction unit returns each output packet as 64-byte segments on a valid/ready stream, with the predicted residues of each beat. The block checks the residues, folds each segment into the partial CRC of its slot in whatever order the segments come, and, once the slot is complete, applies the length and seed corrections and sends a completion record (slot, CRC, status) to the egress packetizer. The status carries the lanes' verdicts and any residue mismatch, so a bad input packet or a faulty reduction is not covered up by the new CRC.
+The reduction unit returns each output packet as 64-byte segments on a valid/ready stream, with the predicted residues of each beat. The block checks the residues, folds each segment into the partial CRC of its slot in whatever order the segments come, and, once the slot is complete, applies the length and seed corrections and sends a completion record (slot, CRC, status) to the egress packetizer. The status carries the lanes' verdicts and any residue mismatch, so a bad input packet or a reduction fault that changes an element's residue mod 3 is not covered up by the new CRC.
 
 The block is an L-shaped outline. The reduction unit's operand buffer fills the notch, and the residue and reduced-stream pins face it. The crossbar lies across the die to the west, the egress packetizer to the south, and the register ring passes along the north edge. Control and status registers are reached over the register ring, which runs on a separate clock.
 
