@@ -145,12 +145,12 @@ Each segment is folded into its slot's partial CRC. A slot completes when its la
 
 These cases are detected and counted.
 
-* A beat with ``rs_half`` 1 that does not follow a half 0 is dropped and counted in ``RS_FRAMING``. A half 0 that follows a half 0 drops the first one, counts it, and starts a new segment.
+* A beat with ``rs_half`` 1 that does not follow a half 0 is dropped and counted in ``RS_FRAMING``. A half 0 that follows a half 0 drops the first one and starts a new segment. The dropped half 0 counts in ``RS_FRAMING``, and not in ``RS_SLOT_RANGE`` whatever its slot.
 * A segment for a slot at or above ``SLOTS`` is dropped and counted once in ``RS_SLOT_RANGE``.
-* The residues of a beat that is dropped are still checked and counted, but poison nothing.
-* A segment whose number is already present in the slot is counted in ``DUPLICATE`` and is not folded. Its ``rs_last`` and ``rs_bytes`` are ignored, so a repeated segment that is marked last does not complete the slot. The record gets status bit ``FORMAT``.
+* The residues of a beat that is dropped are still checked and counted, but poison nothing. A duplicate or a segment above the last is not dropped, and its mismatch poisons the slot.
+* A segment whose number is already present in the slot is counted in ``DUPLICATE`` and is not folded. Its ``rs_last`` and ``rs_bytes`` are ignored, so a repeated segment that is marked last does not complete the slot. The record gets status bit ``FORMAT``. A duplicate is not counted in ``FORMAT_ERRORS``, even above the last segment.
 * A segment numbered above the last segment, a length outside 60 to 2,044 bytes, or a second last segment with another number counts in ``FORMAT_ERRORS`` and gives status bit ``FORMAT``. The count is one for each segment that shows the condition: a segment above a known last one, or a last segment that finds higher segments present or gives a length out of range. A second last segment is folded, but its number and length are not taken. Its bytes are trimmed by its own ``rs_bytes``, as in any last segment.
-* When ``FORMAT`` comes from a segment above the last or from a length out of range, ``cp_crc`` is not defined. After a duplicate or a parity error it is the CRC of the segments that were folded.
+* When ``FORMAT`` comes from a segment above the last, a second last segment or a length out of range, ``cp_crc`` is not defined. After a duplicate or a parity error it is the CRC of the segments that were folded.
 * A parity error in the stored partial CRC counts in ``PARITY_ERRORS`` and gives status bit ``FORMAT``.
 
 Completion
