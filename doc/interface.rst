@@ -193,17 +193,18 @@ rg_out_data   output     8       frame byte
 
 The ring runs on ``ring_clk``. A frame is seven bytes presented in consecutive cycles with ``rg_in_valid`` high, and frames are separated by at least one cycle with ``rg_in_valid`` low.
 
-====  =========  ==============================================================
+====  =========  ==========================================================================
 Byte  Name       Content
-====  =========  ==============================================================
+====  =========  ==========================================================================
 0     hop        number of nodes still to pass before the addressed node
-1     command    bit 0 write, bit 6 error (responses), bit 7 response
+1     command    bit 0 write, bit 6 error (responses), bit 7 response. A request's bits 6
+                 to 1 are ignored, and a response's bits 5 to 1 are zero.
 2     address    register address
 3     data 3     data bits 31 to 24
 4     data 2     data bits 23 to 16
 5     data 1     data bits 15 to 8
 6     data 0     data bits 7 to 0
-====  =========  ==============================================================
+====  =========  ==========================================================================
 
 The node forwards every byte three cycles after it is presented, because it must see command bit 7 before it lets the hop byte go. A request with hop count 0 is for this node. Other requests pass with the hop count decremented by one, and responses pass unchanged. The node answers its own request with a response frame of hop count 0, command bit 7 set, bit 0 copied from the request, bit 6 set on an error, the address, and the read data (for a read) or the written data (for a write). The response starts within 24 cycles of the request's last byte (in cycle *m + 8* for a request whose last byte is presented in cycle *m*, when the core answers at once). On an error the data bytes are zero.
 
@@ -212,7 +213,7 @@ The ring carries one request at a time. The master sends the next request only a
 Registers
 ~~~~~~~~~
 
-Every register is 32 bits wide and lives in the core clock domain. A read of an unmapped address or a write to a read-only register is answered with an error and changes nothing.
+Every register is 32 bits wide and lives in the core clock domain. An access to an unmapped address or a write to a read-only register is answered with an error and changes nothing. Bits outside the named fields read as zero, and writes to them are ignored.
 
 =======  ====================  ======  ============================================================
 Address  Name                  Access  Content
