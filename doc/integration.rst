@@ -306,7 +306,7 @@ Edges are counted as in the Veena-CRG interface, section Reset behaviour. For a 
      - low from cycle *A* + 4, and a record not transferred by edge *A* + 3 is lost
      - low until a new record is ready
    * - ring access to a core register
-     - answered with an error when the core is in reset (edges *A* + 3 to *R* + 3) at any time between ``ring_clk`` edges *m* + 1 and *m* + 4 of a request whose last byte is in cycle *m*, and with either outcome within about one ``clk`` cycle of those edges
+     - answered with an error when the core is in reset (edges *A* + 3 to *R* + 3) at any time between ``ring_clk`` edges *m* + 1 and *m* + 4 of a request whose last byte is in cycle *m*, and with either outcome within one ``clk`` cycle of those edges
      - answered normally
    * - ``rg_in_valid``, ``rg_in_data`` (ring reset)
      - the frame in flight is dropped, including a response that has not been sent, and a write whose request has already crossed to the core may take effect

@@ -257,7 +257,7 @@ Let edge *A* be the first edge of ``clk`` at which ``rst_n`` is sampled low, and
 * After the release the lane starts its chunk framing afresh. The beat presented in cycle *R + 3* is a first beat, so the second beat of a chunk that straddles the release is taken as a first beat, and the next beat as its second beat unless it carries ``ig_end``. The framing rules above then apply to that chunk. Without ``ig_start`` it is dropped and counted in ``LANEn_DROPPED``, and it posts a bad verdict when it holds an end beat.
 * After the release the slot store is cleared in 256 cycles, and ``rs_ready`` rises in cycle *R + 259*.
 * A core reset discards all slot state, verdicts, pipelines and the completion queue, resets every register and counter, and leaves the ring node running. No segment, verdict or record of a slot that was open at the reset is exchanged after it. The reduction unit and the egress packetizer share the core clock domain and are reset with it.
-* A ring request whose last byte is presented in ``ring_clk`` cycle *m* is answered with an error if the core is in reset (from edge *A + 3* to edge *R + 3* of ``clk``) at any time between ``ring_clk`` edges *m + 1* and *m + 4*, and normally otherwise. Within about one ``clk`` cycle of those two edges either outcome can occur, because the handshake is synchronized. A write that is answered with an error has no lasting effect.
+* A ring request whose last byte is presented in ``ring_clk`` cycle *m* is answered with an error if the core is in reset (from edge *A + 3* to edge *R + 3* of ``clk``) at any time between ``ring_clk`` edges *m + 1* and *m + 4*, and normally otherwise. Within one ``clk`` cycle of those two edges either outcome can occur, because the handshake is synchronized. A write that is answered with an error has no lasting effect.
 
 Ring reset
 ~~~~~~~~~~
