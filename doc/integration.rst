@@ -317,7 +317,7 @@ A core reset discards all slot state, verdicts, pipelines and the completion que
 Register ring
 -------------
 
-The block is one node of the daisy-chained register ring. Connect ``rg_in_valid`` and ``rg_in_data`` to the upstream node's outputs and ``rg_out_valid`` and ``rg_out_data`` to the downstream node's inputs, all on ``ring_clk``. A node is addressed by its hop count from the master, so the order in which you chain the sixteen slices sets their addresses. A node forwards each byte three cycles after it receives it, which adds to the round trip that the master waits for.
+The block is one node of the daisy-chained register ring. Connect ``rg_in_valid`` and ``rg_in_data`` to the upstream node's outputs and ``rg_out_valid`` and ``rg_out_data`` to the downstream node's inputs, all on ``ring_clk``. A node is addressed by its hop count from the master, so the order in which you chain the sixteen slices sets their addresses. A node forwards each byte three cycles after it receives it, which adds to the round trip that the master waits for. A ring reset of a node drops the frame that it holds (section Resets), so the response to the request in flight may never come back. Reset the ring master with the ring, or let the master repeat a request whose response has not come back.
 
 Scan
 ----
