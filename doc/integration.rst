@@ -282,7 +282,7 @@ Every input and output is registered next to its pin except ``cp_ready``, which 
 Resets
 ------
 
-Both resets are synchronous and active low. The chip's reset controller drives ``rst_n`` synchronous to ``clk`` and ``ring_rst_n`` synchronous to ``ring_clk``, and holds ``rst_n`` low for at least 8 cycles of ``clk`` and ``ring_rst_n`` low for at least 4 cycles of ``ring_clk``. The block registers each reset at its pin, so you need no synchronizer in front of it, and either reset can be applied alone.
+Both resets are synchronous and active low. The chip's reset controller drives ``rst_n`` synchronous to ``clk`` and ``ring_rst_n`` synchronous to ``ring_clk``, with the lengths and the power-up order of the Veena-CRG interface, section Clocks, resets and test inputs. The block registers each reset at its pin, so you need no synchronizer in front of it.
 
 Edges are counted as in the Veena-CRG interface, section Reset behaviour. For a core reset, *A* is the first edge of ``clk`` at which ``rst_n`` is sampled low and *R* the first at which it is sampled high again. ``rst_n`` passes its pin register and two more stages, so the core logic is in reset from edge *A* + 3 to edge *R* + 2. For a ring reset, *Q* is the first edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high again. The table gives the cycles in which each port stops and starts.
 

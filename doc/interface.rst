@@ -46,7 +46,7 @@ scan_in     input      16 scan chain inputs
 scan_out    output     16 scan chain outputs
 ==========  =========  ====================================================================
 
-Hold ``rst_n`` low for at least 8 cycles of ``clk`` and ``ring_rst_n`` low for at least 4 cycles of ``ring_clk``.
+Hold ``rst_n`` low for at least 8 cycles of ``clk`` and ``ring_rst_n`` low for at least 4 cycles of ``ring_clk``. At power-up, hold ``rst_n`` low until ``ring_rst_n`` has been low for 4 cycles of a running ``ring_clk``. After that, either reset can be applied alone. The order matters because the ring side of the register crossing has no defined state before its first ring reset, and a request that it raises once the core has left reset can be performed as a register access that no master sent.
 
 Ingress lanes
 -------------
