@@ -282,7 +282,7 @@ Every input and output is registered next to its pin except ``cp_ready``, which 
 Resets
 ------
 
-Both resets are synchronous and active low. The chip's reset controller drives ``rst_n`` synchronous to ``clk`` and ``ring_rst_n`` synchronous to ``ring_clk``, and holds ``rst_n`` low for at least 8 cycles of ``clk`` and ``ring_rst_n`` low for at least 4 cycles of ``ring_clk``. The block registers each reset at its pin, so you need no synchronizer in front of it, and either reset can be applied alone.
+Both resets are synchronous and active low. The chip's reset controller drives ``rst_n`` synchronous to ``clk`` and ``ring_rst_n`` synchronous to ``ring_clk``, with the lengths and the power-up order of the Veena-CRG interface, section Clocks, resets and test inputs. The block registers each reset at its pin, so you need no synchronizer in front of it.
 
 Edges are counted as in the Veena-CRG interface, section Reset behaviour. For a core reset, *A* is the first edge of ``clk`` at which ``rst_n`` is sampled low and *R* the first at which it is sampled high again. ``rst_n`` passes its pin register and two more stages, so the core logic is in reset from edge *A* + 3 to edge *R* + 2. For a ring reset, *Q* is the first edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high again. The table gives the cycles in which each port stops and starts.
 
@@ -306,7 +306,7 @@ Edges are counted as in the Veena-CRG interface, section Reset behaviour. For a 
      - low from cycle *A* + 4, and a record not transferred by edge *A* + 3 is lost
      - low until a new record is ready
    * - ring access to a core register
-     - answered with an error when the core is in reset (edges *A* + 3 to *R* + 3) at any time between ``ring_clk`` edges *m* + 1 and *m* + 4 of a request whose last byte is in cycle *m*, and with either outcome within about one ``clk`` cycle of those edges
+     - answered with an error when the core is in reset (edges *A* + 3 to *R* + 3) at any time between ``ring_clk`` edges *m* + 1 and *m* + 4 of a request whose last byte is in cycle *m*, and with either outcome within one ``clk`` cycle of those edges
      - answered normally
    * - ``rg_in_valid``, ``rg_in_data`` (ring reset)
      - the frame in flight is dropped, including a response that has not been sent, and a write whose request has already crossed to the core may take effect
@@ -317,7 +317,7 @@ A core reset discards all slot state, verdicts, pipelines and the completion que
 Register ring
 -------------
 
-The block is one node of the daisy-chained register ring. Connect ``rg_in_valid`` and ``rg_in_data`` to the upstream node's outputs and ``rg_out_valid`` and ``rg_out_data`` to the downstream node's inputs, all on ``ring_clk``. A node is addressed by its hop count from the master, so the order in which you chain the sixteen slices sets their addresses. A node forwards each byte three cycles after it receives it, which adds to the round trip that the master waits for.
+The block is one node of the daisy-chained register ring. Connect ``rg_in_valid`` and ``rg_in_data`` to the upstream node's outputs and ``rg_out_valid`` and ``rg_out_data`` to the downstream node's inputs, all on ``ring_clk``. A node is addressed by its hop count from the master, so the order in which you chain the sixteen slices sets their addresses. A node forwards each byte three cycles after it receives it, which adds to the round trip that the master waits for. A ring reset of a node drops the frame that it holds (section Resets), so the response to the request in flight may never come back. Reset the ring master with the ring, or let the master repeat a request whose response has not come back.
 
 Scan
 ----

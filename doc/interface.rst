@@ -46,7 +46,7 @@ scan_in     input      16 scan chain inputs
 scan_out    output     16 scan chain outputs
 ==========  =========  ====================================================================
 
-Hold ``rst_n`` low for at least 8 cycles of ``clk`` and ``ring_rst_n`` low for at least 4 cycles of ``ring_clk``.
+Hold ``rst_n`` low for at least 8 cycles of ``clk`` and ``ring_rst_n`` low for at least 4 cycles of ``ring_clk``. At power-up, hold ``rst_n`` low until ``ring_rst_n`` has been low for 4 cycles of a running ``ring_clk``. After that, either reset can be applied alone. The order matters because the ring side of the register crossing has no defined state before its first ring reset, and a request that it raises once the core has left reset can be performed as a register access that no master sent.
 
 Ingress lanes
 -------------
@@ -145,12 +145,12 @@ Each segment is folded into its slot's partial CRC. A slot completes when its la
 
 These cases are detected and counted.
 
-* A beat with ``rs_half`` 1 that does not follow a half 0 is dropped and counted in ``RS_FRAMING``. A half 0 that follows a half 0 drops the first one, counts it, and starts a new segment.
+* A beat with ``rs_half`` 1 that does not follow a half 0 is dropped and counted in ``RS_FRAMING``. A half 0 that follows a half 0 drops the first one and starts a new segment. The dropped half 0 counts in ``RS_FRAMING``, and not in ``RS_SLOT_RANGE`` whatever its slot.
 * A segment for a slot at or above ``SLOTS`` is dropped and counted once in ``RS_SLOT_RANGE``.
-* The residues of a beat that is dropped are still checked and counted, but poison nothing.
-* A segment whose number is already present in the slot is counted in ``DUPLICATE`` and is not folded. Its ``rs_last`` and ``rs_bytes`` are ignored, so a repeated segment that is marked last does not complete the slot. The record gets status bit ``FORMAT``.
+* The residues of a beat that is dropped are still checked and counted, but poison nothing. A duplicate or a segment above the last is not dropped, and its mismatch poisons the slot.
+* A segment whose number is already present in the slot is counted in ``DUPLICATE`` and is not folded. Its ``rs_last`` and ``rs_bytes`` are ignored, so a repeated segment that is marked last does not complete the slot. The record gets status bit ``FORMAT``. A duplicate is not counted in ``FORMAT_ERRORS``, even above the last segment.
 * A segment numbered above the last segment, a length outside 60 to 2,044 bytes, or a second last segment with another number counts in ``FORMAT_ERRORS`` and gives status bit ``FORMAT``. The count is one for each segment that shows the condition: a segment above a known last one, or a last segment that finds higher segments present or gives a length out of range. A second last segment is folded, but its number and length are not taken. Its bytes are trimmed by its own ``rs_bytes``, as in any last segment.
-* When ``FORMAT`` comes from a segment above the last or from a length out of range, ``cp_crc`` is not defined. After a duplicate or a parity error it is the CRC of the segments that were folded.
+* When ``FORMAT`` comes from a segment above the last, a second last segment or a length out of range, ``cp_crc`` is not defined. After a duplicate or a parity error it is the CRC of the segments that were folded.
 * A parity error in the stored partial CRC counts in ``PARITY_ERRORS`` and gives status bit ``FORMAT``.
 
 Completion
@@ -193,17 +193,18 @@ rg_out_data   output     8       frame byte
 
 The ring runs on ``ring_clk``. A frame is seven bytes presented in consecutive cycles with ``rg_in_valid`` high, and frames are separated by at least one cycle with ``rg_in_valid`` low.
 
-====  =========  ==============================================================
+====  =========  ==========================================================================
 Byte  Name       Content
-====  =========  ==============================================================
+====  =========  ==========================================================================
 0     hop        number of nodes still to pass before the addressed node
-1     command    bit 0 write, bit 6 error (responses), bit 7 response
+1     command    bit 0 write, bit 6 error (responses), bit 7 response. A request's bits 6
+                 to 1 are ignored, and a response's bits 5 to 1 are zero.
 2     address    register address
 3     data 3     data bits 31 to 24
 4     data 2     data bits 23 to 16
 5     data 1     data bits 15 to 8
 6     data 0     data bits 7 to 0
-====  =========  ==============================================================
+====  =========  ==========================================================================
 
 The node forwards every byte three cycles after it is presented, because it must see command bit 7 before it lets the hop byte go. A request with hop count 0 is for this node. Other requests pass with the hop count decremented by one, and responses pass unchanged. The node answers its own request with a response frame of hop count 0, command bit 7 set, bit 0 copied from the request, bit 6 set on an error, the address, and the read data (for a read) or the written data (for a write). The response starts within 24 cycles of the request's last byte (in cycle *m + 8* for a request whose last byte is presented in cycle *m*, when the core answers at once). On an error the data bytes are zero.
 
@@ -212,7 +213,7 @@ The ring carries one request at a time. The master sends the next request only a
 Registers
 ~~~~~~~~~
 
-Every register is 32 bits wide and lives in the core clock domain. A read of an unmapped address or a write to a read-only register is answered with an error and changes nothing.
+Every register is 32 bits wide and lives in the core clock domain. An access to an unmapped address or a write to a read-only register is answered with an error and changes nothing. Bits outside the named fields read as zero, and writes to them are ignored.
 
 =======  ====================  ======  ============================================================
 Address  Name                  Access  Content
@@ -256,7 +257,7 @@ Let edge *A* be the first edge of ``clk`` at which ``rst_n`` is sampled low, and
 * After the release the lane starts its chunk framing afresh. The beat presented in cycle *R + 3* is a first beat, so the second beat of a chunk that straddles the release is taken as a first beat, and the next beat as its second beat unless it carries ``ig_end``. The framing rules above then apply to that chunk. Without ``ig_start`` it is dropped and counted in ``LANEn_DROPPED``, and it posts a bad verdict when it holds an end beat.
 * After the release the slot store is cleared in 256 cycles, and ``rs_ready`` rises in cycle *R + 259*.
 * A core reset discards all slot state, verdicts, pipelines and the completion queue, resets every register and counter, and leaves the ring node running. No segment, verdict or record of a slot that was open at the reset is exchanged after it. The reduction unit and the egress packetizer share the core clock domain and are reset with it.
-* A ring request whose last byte is presented in ``ring_clk`` cycle *m* is answered with an error if the core is in reset (from edge *A + 3* to edge *R + 3* of ``clk``) at any time between ``ring_clk`` edges *m + 1* and *m + 4*, and normally otherwise. Within about one ``clk`` cycle of those two edges either outcome can occur, because the handshake is synchronized. A write that is answered with an error has no lasting effect.
+* A ring request whose last byte is presented in ``ring_clk`` cycle *m* is answered with an error if the core is in reset (from edge *A + 3* to edge *R + 3* of ``clk``) at any time between ``ring_clk`` edges *m + 1* and *m + 4*, and normally otherwise. Within one ``clk`` cycle of those two edges either outcome can occur, because the handshake is synchronized. A write that is answered with an error has no lasting effect.
 
 Ring reset
 ~~~~~~~~~~
