@@ -254,7 +254,7 @@ Let edge *A* be the first edge of ``clk`` at which ``rst_n`` is sampled low, and
 * Ingress beats presented in cycle *R + 3* or later are processed. A beat presented in cycle *R + 2* or earlier, back to cycle *A + 1*, is ignored, and so is everything that follows from it.
 * ``rs_ready`` is low from cycle *A + 3*. The last reduced beat that can be transferred is presented in cycle *A + 2*, and it is discarded by the reset.
 * ``cp_valid`` and every ``rsd_valid`` are low from cycle *A + 4* until new results arrive. The residues of beats presented in cycle *A* or later are never sent, and a record that was not transferred by edge *A + 3* is lost.
-* After the release the lane starts its chunk framing afresh. The beat presented in cycle *R + 3* is a first beat, so the second beat of a chunk that straddles the release is taken as a first beat, and the next beat as its second beat unless it carries ``ig_end``. The framing rules above then apply to that chunk. Without ``ig_start`` it is dropped and counted in ``LANEn_DROPPED``, and it posts a bad verdict when it holds an end beat.
+* After the release the lane starts its chunk framing afresh. The beat presented in cycle *R + 3* is a first beat, so the second beat of a chunk that straddles the release is taken as a first beat. When that beat has no ``ig_end``, the next beat is taken as its second beat. The framing rules above then apply to that chunk. Without ``ig_start`` it is dropped and counted in ``LANEn_DROPPED``, and it posts a bad verdict when it holds an end beat.
 * After the release the slot store is cleared in 256 cycles, and ``rs_ready`` rises in cycle *R + 259*.
 * A core reset discards all slot state, verdicts, pipelines and the completion queue, resets every register and counter, and leaves the ring node running. No segment, verdict or record of a slot that was open at the reset is exchanged after it. The reduction unit and the egress packetizer share the core clock domain and are reset with it.
 * A ring request whose last byte is presented in ``ring_clk`` cycle *m* is answered with an error if the core is in reset (from edge *A + 3* to edge *R + 3* of ``clk``) at any time between ``ring_clk`` edges *m + 1* and *m + 4*, and normally otherwise. Within one ``clk`` cycle of those two edges either outcome can occur, because the handshake is synchronized. A write that is answered with an error has no lasting effect.
@@ -265,6 +265,7 @@ Ring reset
 Let edge *Q* be the first edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high after a ring reset. ``ring_rst_n`` is registered at its pin and once more.
 
 * A ring reset drops the frame in flight, including a response that has not been sent. A write whose request has already crossed to the core may take effect.
+* A ring reset can cut a frame that the node is sending. A node that receives a cut frame forwards it as far as it came, except a response cut after its hop byte, which it drops, and it ignores a cut request for itself.
 * A frame whose first byte is presented in cycle *Q + 2* or later is accepted. A frame with any byte presented earlier is dropped whole.
 * The core, its registers and counters are not changed by a ring reset.
 
@@ -293,6 +294,7 @@ Integration assumptions
 The block relies on these properties of its neighbours. The hardware counts what it can see of a violation, as listed above.
 
 * The reduced stream delivers the completing segment of a slot at least 16 cycles after the last ingress beat that decides a verdict for that slot (section Verdicts).
+* The start beat and the end beat of a packet name the same slot.
 * Every segment is delivered once, in two beats.
 * A slot number is used again only after its completion record has been accepted.
 * Slot numbers are below ``SLOTS``.
