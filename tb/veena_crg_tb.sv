@@ -14,6 +14,7 @@ module veena_crg_tb;
   localparam int RESPONSE_LIMIT = 24;
   localparam int RING_FORWARD = 3;
   localparam int SWEEP_CYCLES = 259;
+  localparam int RING_RESET_CYCLES = 4;
   localparam int KNOWN_WORDS = 131072;
 
   // output packet lengths, without the CRC field
@@ -274,6 +275,7 @@ module veena_crg_tb;
   int ring_reset_until = 6;
   int checks_from = 5;
   int ring_checks_from = 9;
+  int power_up_ring_edges = 0;
   bit cp_ready_low_since_release = 1'b0;
   int reduced_flush_at = -1;
   int first_reduced_transfer = -1;
@@ -1603,6 +1605,11 @@ module veena_crg_tb;
     // reset both domains and wait for the sweep
     static task start_up();
       bit [31:0] value;
+
+      // Release the core reset only after 4 ring edges have sampled the ring reset,
+      // because the ring side of the crossing is undefined before its first ring reset.
+      core_reset_until = maximum(core_reset_until,
+                                 int'($floor(ring_edge_time(ring_reset_from + RING_RESET_CYCLES - 1) / clk_period_ns)) + 1);
       $display("start: core reset until cycle %0d, ring reset until ring cycle %0d", core_reset_until, ring_reset_until);
       wait_ring_until(ring_reset_until + 1);
       check_status_read();
@@ -3461,6 +3468,9 @@ module veena_crg_tb;
       cp_ready_low_since_release = 1'b0;
       if (core_reset_from > 1) begin
         note_open_operations();
+      end else if (power_up_ring_edges < RING_RESET_CYCLES) begin
+        bench::fail($sformatf("bench: core reset released at power-up after %0d ring edges of ring reset, not %0d",
+                              power_up_ring_edges, RING_RESET_CYCLES));
       end
     end
     if (cycle == reduced_flush_at) begin
@@ -3670,6 +3680,13 @@ module veena_crg_tb;
 
   always @(negedge ring_clk) begin
     ring_step();
+  end
+
+  // count the ring edges in reset before the power-up release
+  always @(posedge ring_clk) begin
+    if (core_reset_from == 1 && cycle < core_reset_until) begin
+      power_up_ring_edges = ring_rst_n ? 0 : power_up_ring_edges + 1;
+    end
   end
 
   initial begin

@@ -65,6 +65,8 @@ module four_state_tb;
   int           ring_bytes = 0;
   int           ready_cycles = 0;
   int           cycle = 0;
+  int           ring_reset_edges = 0;
+  int           core_reset_cycles = 0;
 
   veena_crg dut (
     .clk(clk),
@@ -193,6 +195,13 @@ module four_state_tb;
     end
   end
 
+  // count the ring edges that sample the ring reset
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b0) begin
+      ring_reset_edges++;
+    end
+  end
+
   // Return the mod-3 residues of the eight elements of a beat
   function automatic logic [15:0] beat_residue(logic [255:0] data);
     logic [15:0] residue;
@@ -282,6 +291,9 @@ module four_state_tb;
 
     // Hold each reset for its stated minimum. The core outputs are checked
     // from cycle A + 4 on, and the ring outputs once the ring reset has been held.
+    // At power-up the core reset is held on until the ring reset has been
+    // sampled low by 4 ring edges, because the ring side of the register
+    // crossing is undefined before then.
     $display("four state: resets asserted");
     fork
       begin
@@ -289,8 +301,14 @@ module four_state_tb;
         checking = 1'b1;
         $display("four state: checking the core outputs from cycle A + 4");
         repeat (RESET_CYCLES - 4) @(negedge clk);
+        core_reset_cycles = RESET_CYCLES;
+        while (ring_reset_edges < RING_RESET_CYCLES) begin
+          @(negedge clk);
+          core_reset_cycles++;
+        end
         rst_n = 1'b1;
-        $display("four state: core reset released after %0d cycles", RESET_CYCLES);
+        $display("four state: core reset released after %0d cycles, %0d ring edges into the ring reset",
+                 core_reset_cycles, ring_reset_edges);
       end
       begin
         repeat (RING_RESET_CYCLES) @(negedge ring_clk);
