@@ -1,21 +1,22 @@
 # Lane tile
 
-# Size the tile from its own cells and macro at 50% utilization
-# The tile is 132 rows tall with one row of margin at each end. Four tiles and the 3.24 um gap between lanes 1
-# and 2 then stack on the top's 3.24 um M8 strap pitch, so every copy meets the top's straps alike.
+# Take the tile of the RTL freeze
+# The specification sized it from the lane's cells and macro at 50% utilization. The tile is 132 rows tall with
+# one row of margin at each end. Four tiles and the 3.24 um gap between lanes 1 and 2 then stack on the top's
+# 3.24 um M8 strap pitch, so every copy meets the top's straps alike.
+set width 86.832
 set height 35.64
 set margin_y 0.27
 set margin_west 1.08
 set margin_east 0.54
 set macro_halo 2.0
-set utilization 0.5
 set macro [lindex [instances_of fakeregfile_64x64] 0]
 set macro_width [expr {double([[$macro getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[$macro getMaster] getHeight]) / $dbu}]
 set core_height [expr {$height - 2 * $margin_y}]
 set placed_area [expr {[cell_area] + $macro_width * $macro_height}]
-set width [snap_up [expr {$margin_west + $placed_area / $utilization / $core_height + $margin_east}] 0.432]
-puts [format "floorplan: %.1f um2 of cells and macro make a %.3f x %.2f um tile" $placed_area $width $height]
+puts [format "floorplan: %.1f um2 of cells and macro in a %.3f x %.2f um tile, %.1f%% starting utilization" \
+  $placed_area $width $height [expr {100.0 * $placed_area / ($width - $margin_west - $margin_east) / $core_height}]]
 
 # Make the outline and rows
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \

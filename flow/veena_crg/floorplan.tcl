@@ -2,7 +2,6 @@
 
 # Gather the areas that size the floorplan
 set utilization 0.5
-set west_bank_utilization 0.75
 set far_bank_utilization 0.5
 set macro_halo 2.0
 set margin 1.08
@@ -39,29 +38,34 @@ set placed_area [expr {[cell_area] + $macro_area}]
 set lane_area [expr {[llength $lanes] * $lane_width * $lane_height}]
 set height 156.60
 
+# Give the west banks the width between the lane column and the residue registers' 8 um before the notch
+# The west banks stand 42 um tall beside the lanes. Their starting utilization must stay within the floorplan
+# check's band of 70% to 85%.
+set south_start [expr {$height - $margin - 8.0}]
+set west_bank_width [expr {$south_start - 1.0 - $margin - $lane_width - 1.0}]
+set west_bank_utilization [expr {$bank_area / $west_bank_width / $macro_height}]
+
 # Check that the south edge holds finalize and the far banks and that the fold fits above them
-# The west banks stand 42 um tall beside the lanes and must leave the residue registers room before the notch.
 # Finalize and the far banks share one height, chosen so that their widths fill the south edge up to the east
-# side, and the fold takes the band above them. A far bank is sized at 50%, below a west bank's 75%, because its
+# side, and the fold takes the band above them. A far bank is sized at 50%, below a west bank, because its
 # cells crowd into the strip between its macros, and every net from the rest of the core enters that strip from
 # the band above or over a macro. At 70% their cells moved 2 to 5 um on average in the last legalization, and at
 # 60% the strips were 75% full. The global routing overflow in them went only with shorter placed wires.
-set west_bank_width [expr {$bank_area / $west_bank_utilization / $macro_height}]
-set south_start [expr {$margin + $lane_width + 1.0 + $west_bank_width + 1.0}]
 set south_height [expr {($finalize_area / $utilization + $far_banks * $bank_area / $far_bank_utilization) \
                         / (2 * $height - $margin - $south_start)}]
 set south_height [snap_up [expr {max($south_height, $macro_height + $macro_halo)}] 0.27]
 set fold_band [expr {$height / 2 - $south_height}]
 if {$fold_band * $height * $utilization < $fold_area || $lane_gap + 4 * $lane_height > $height - 2 * $margin
-    || $south_start + 8.0 > $height - $margin} {
-  error "floorplan: the regions do not fit the L of $height um"
+    || $west_bank_utilization < 0.7 || $west_bank_utilization > 0.85} {
+  error [format "floorplan: the regions do not fit the L of %.2f um (fold band %.2f um for %.0f um2 of fold cells, lane column %.2f um, west banks at %.1f%%)" \
+    $height $fold_band $fold_area [expr {$lane_gap + 4 * $lane_height}] [expr {100.0 * $west_bank_utilization}]]
 }
 set width [expr {2 * $height}]
 set notch_x $height
 set notch_y [expr {$height / 2}]
-puts [format "floorplan: %.0f um2 of cells and macros, %.0f um2 of lanes, L of %.2f x %.2f um with a %.2f um south band, %.1f%% starting utilization" \
+puts [format "floorplan: %.0f um2 of cells and macros, %.0f um2 of lanes, L of %.2f x %.2f um with a %.2f um south band, %.1f%% starting utilization, west banks at %.1f%%" \
   $placed_area $lane_area $width $height $south_height \
-  [expr {100.0 * $placed_area / (0.75 * $width * $height - $lane_area)}]]
+  [expr {100.0 * $placed_area / (0.75 * $width * $height - $lane_area)}] [expr {100.0 * $west_bank_utilization}]]
 
 # Make the L with rows only inside it
 initialize_floorplan -site asap7sc7p5t \
