@@ -156,7 +156,7 @@ The block has two levels. The ingress lane ``crg_lane`` is a hardened partition,
      - residue retiming next to the notch, verdict transport, reset stages
      - 552
 
-A bank with its macros is about 4,550 cells and 760 flip-flops, of which the verdict table holds 512. The lane totals 8,157 cells.
+At the trial synthesis a bank with its macros was about 4,550 cells and 760 flip-flops, of which the verdict table holds 512, and the lane totalled 8,157 cells.
 
 RTL size
 --------
@@ -186,6 +186,8 @@ The slot count was set by a trial synthesis of both levels, first at the planned
 ``SLOTS`` is therefore 1,280, the lowest count that the statement of work accepts and the one that comes nearest its estimate of 50,000 cells. The 14 macros lie inside the accepted 14 to 20. The block is still about 1.5 times the estimate. The planned size is corrected to the measured one, and no function was removed to reach a size.
 
 Against the plan's estimate of 71,000 cells at 1,536 slots, the trial synthesis gave 80,187. The verdict table grew most. Each slot's two flip-flops take an OR of four decoded posting terms, about 13 cells a slot, so six banks came to about 20,500 cells against the 9,000 planned. A bank controller came to about 1,140 cells against about 420, the ring node to 2,697 against 1,500 because of its 24 counters and their read multiplexer, and finalize to 6,088 against 5,000. The lanes came out smaller, at 8,157 cells each against 10,500.
+
+The ingress verdicts of SR-5 came after the RTL freeze. The slot in the context word and the second posting port of each lane brought a bank to 5,640 cells and 885 flip-flops, the lane to 8,524 cells, the top to 47,843 and the block to 81,935 (synthesis of commit ba27fe4, ``synth_units.txt``). A synthesis of ``slot_verdicts`` alone with the flow's mapping commands gave 3,461 cells with four posting ports and 4,210 with eight, about three more cells a slot.
 
 Ingress lane
 ------------
@@ -429,7 +431,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is an L: a box twice as wide as it is tall, with its north-east quarter removed for the reduction unit's operand buffer. It is sized by the floorplan script from the synthesized netlist after the scan swap, at 50% starting utilization with macros counted as placed area. The figures below are those of the synthesis at RTL freeze, at 1,280 slots (commit 51059b0, ``make place LEVEL=veena_crg``).
+The outline is an L: a box twice as wide as it is tall, with its north-east quarter removed for the reduction unit's operand buffer. It was sized from the synthesized netlist after the scan swap, at 50% starting utilization with macros counted as placed area. The figures below are those of the synthesis at RTL freeze, at 1,280 slots (commit 51059b0, ``make place LEVEL=veena_crg``). The limits fix both die areas from then on, so the floorplan scripts take the lane tile and the L as they were sized at the freeze. The ingress verdicts of SR-5 came later, and their cells raise the starting utilization instead, to 51.7% in the lane and 51.2% at the top (``make top-backend`` at commit 908a0bb).
 
 The lane tile is sized first. Its height is fixed at 35.64 um, which is 132 rows, and the tiles stand 35.712 um apart, with 42.24 um from lane 2 to lane 1, so that every lane's origin lies on the 0.192 um grid common to the M4 and M6 tracks. A lane pin is one track wide, and off that grid it meets no track of the top. The gap between lanes 1 and 2 is then 6.6 um, which beyond each lane's 2 um row halo keeps eight rows for the clock's port buffer at its pin, and the column is 149.30 um tall. The lane's 1,255 um\ :sup:`2` of cells and its 234 um\ :sup:`2` context macro need 2,978 um\ :sup:`2` at 50%, which is 84.9 um of width over the 35.1 um of rows. With the core's margins of 1.62 um, rounded up to a 0.432 um grid, the tile is 86.83 x 35.64 um.
 
@@ -438,7 +440,7 @@ The top counts each lane tile whole, because a tile holds its own cells at 50%. 
 Regions
 ~~~~~~~
 
-Coordinates are in um from the south-west corner. Each region is sized from its own cells at the synthesis. A west bank is sized at 75% with its two macros over the 42 um height of a macro. Finalize at 50% and the far banks share the south band. Its height is chosen so that together they fill the south edge from the west bank column to the east side, and it is at least a macro height and its halo. A far bank's cells crowd into the strip between its macros, and every net from the rest of the core enters that strip from the band above it or over a macro, so it is sized at 50%. At 60% its strip was 75% full. Global routing overflowed there at both sizes until the placed wires were shortened (runs/top-routing.rst). Global placement runs without the regions and leaves most of a far bank's cells west of its strip, so such a unit is spread over its region's width in global-placement order before its rows are filled. Packed from the strip's edge instead, the verdict tables' nets came out twice as long as in the west banks. Each region also holds its own stage of the core reset. The fold takes the band above them, and the ring region is as tall as its cells need at 50% between the west banks and the notch.
+Coordinates are in um from the south-west corner. Each region is sized from its own cells at the synthesis. The west banks take the width between the lane column and an 8 um strip before the notch for the residue registers, which puts them at 78.6% with their two macros over the 42 um height of a macro. The floorplan fails when this leaves the band of 70% to 85% that the floorplan check allows a west bank. Finalize at 50% and the far banks share the south band. Its height is chosen so that together they fill the south edge from the west bank column to the east side, and it is at least a macro height and its halo. A far bank's cells crowd into the strip between its macros, and every net from the rest of the core enters that strip from the band above it or over a macro, so it is sized at 50%. At 60% its strip was 75% full. Global routing overflowed there at both sizes until the placed wires were shortened (runs/top-routing.rst). Global placement runs without the regions and leaves most of a far bank's cells west of its strip, so such a unit is spread over its region's width in global-placement order before its rows are filled. Packed from the strip's edge instead, the verdict tables' nets came out twice as long as in the west banks. Each region also holds its own stage of the core reset. The fold takes the band above them, and the ring region is as tall as its cells need at 50% between the west banks and the notch.
 
 The utilization below is from the placement of commit 4af21a0 (``make check-floorplan LEVEL=veena_crg``), with macros counted as placed area as section Floorplan check defines it. The top's core outside the lane column holds 7,091 um\ :sup:`2` of cells and 5,387 um\ :sup:`2` of macros in 23,397 um\ :sup:`2`, which is 53.3%. Placement adds taps, port buffers and repair to the synthesized cells.
 
