@@ -77,14 +77,19 @@ clock-arrivals:
 power-sources: build/$(LEVEL)/pdn.odb
 	DATABASE=build/$(LEVEL)/pdn.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
-# Check the input buffers of each level
-# Sign-off's electrical check takes a lane's pin as logic, so the top's ports into the lanes count as unbuffered
-# there. This check passes them where they run into blocks only, and the lane's own run holds the lane's buffers.
+# Check the port buffers of each level against its sign-off run
+# Sign-off's electrical check takes a lane's pin as logic, so the top's inputs into the lanes count as unbuffered
+# there. This check passes them where they run into blocks only, and fails when sign-off names any other port. The
+# lane's own run holds the lane's buffers.
+LANE_REPORT ?= build/signoff/crg_lane/report.json
+TOP_REPORT ?= build/signoff/veena_crg/report.json
+
 port-buffers:
 	@failed=0; \
-	for db in $(LANE_DB) $(TOP_DB); do \
-	  env ODB=$$db openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_buffers.tcl || failed=1; \
-	done; \
+	env ODB=$(LANE_DB) BLOCKS='$(crg_lane_BLOCKS)' REPORT=$(LANE_REPORT) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_buffers.tcl || failed=1; \
+	env ODB=$(TOP_DB) BLOCKS='$(veena_crg_BLOCKS)' REPORT=$(TOP_REPORT) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/port_buffers.tcl || failed=1; \
 	exit $$failed
 
 # Draw each routed level with its units, blocks and macros
