@@ -69,16 +69,17 @@ ci-early-lane: ci-place-lane
 ci-synth-top:
 	$(call ci_step,$(MAKE) --no-print-directory -f $(flow_makefile) synth LEVEL=veena_crg)
 
-# Place the top globally on the lane's abstract, stopping on the global placement checks
-# The stage also legalizes and stitches the chains, which is all that the floorplan and early checks read.
+# Place the top globally on the lane's abstract, stopping on the global placement checks, then legalize it
+# The stage also stitches the chains, and the legal placement is what the floorplan and early checks read.
 ci-place-top: ci-synth-top ci-place-lane
-	$(call ci_step,$(MAKE) --no-print-directory -f $(flow_makefile) global LEVEL=veena_crg)
+	$(call ci_step,$(MAKE) --no-print-directory -f $(flow_makefile) global LEVEL=veena_crg \
+	  && OUT_DIR=build/veena_crg THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit flow/ci_legalize.tcl)
 
 ci-check-top: ci-place-top
-	$(call ci_step,$(call floorplan_check,veena_crg,build/veena_crg/global.odb))
+	$(call ci_step,$(call floorplan_check,veena_crg,build/veena_crg/global_legal.odb))
 
 ci-early-top: ci-place-top
-	$(call ci_step,signoff run signoff/veena_crg.toml -j $(THREADS) --early build/veena_crg/global.odb -D lane_views=build/crg_lane --out $(CI_OUT)/veena_crg.early)
+	$(call ci_step,signoff run signoff/veena_crg.toml -j $(THREADS) --early build/veena_crg/global_legal.odb -D lane_views=build/crg_lane --out $(CI_OUT)/veena_crg.early)
 
 # Hold a placed level to the floorplan and scan targets
 DATABASE ?= build/$(LEVEL)/place.odb

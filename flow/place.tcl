@@ -464,16 +464,10 @@ if {[llength $failures]} {
   exit 1
 }
 puts "place: global placement checks passed"
-
-# Legalize the test enable trees when the stage ends here
-# Their buffers stand on their loads until the legalization after repair, and the floorplan check would find one
-# on a lane's pin inside its halo. The full flow keeps that order, so repair starts from the same cells.
+write_db $out_dir/global.odb
 if {$::env(PLACE_STOP) eq "global"} {
-  legalize -max_displacement {100 60}
-  write_db $out_dir/global.odb
   exit
 }
-write_db $out_dir/global.odb
 
 # Repair slew, capacitance and fanout, then setup at the slow corner
 estimate_parasitics -placement
