@@ -2,18 +2,18 @@ name,figure,value
 crg_lane,bench_completion_latency,15
 crg_lane,bench_residue_latency,4
 crg_lane,bench_segment_interval,2
-crg_lane,cell_area_um2,1430.63
+crg_lane,cell_area_um2,1495.49
 crg_lane,core_area_um2,2990.94
 crg_lane,die_area_um2,3094.69
 crg_lane,excepted_endpoints,0
 crg_lane,exceptions,4
-crg_lane,hold_slack_ns,0.011318
+crg_lane,hold_slack_ns,0.009101
 crg_lane,period_ns,1
-crg_lane,power_mw,5.03252
-crg_lane,setup_slack_ns,0.023321
-crg_lane,synth_cells,8156
-crg_lane,timed_endpoints,3372
-crg_lane,wire_length_um,49431.3
+crg_lane,power_mw,5.19066
+crg_lane,setup_slack_ns,0.013945
+crg_lane,synth_cells,8523
+crg_lane,timed_endpoints,3822
+crg_lane,wire_length_um,47968.4
 veena_crg,bench_completion_latency,15
 veena_crg,bench_residue_latency,4
 veena_crg,bench_segment_interval,2
