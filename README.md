@@ -19,7 +19,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
 | Mutants caught | bars of the limits | top 27 of 30 and 20 of 20 (survivors 8, 11 and 20), lane 29 of 30 and 19 of 20 (survivors 20 and 102); a second draw (`--seed 7`) catches 30 of 30 and 20 of 20 at the top and 28 of 30 and 19 of 20 in the lane | `make signoff` of release 1.0; second draw: `signoff run --only mutants --seed 7` | b9d9ee5; d15f1d8 |
 | Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
-| CI wall time | aim 20 minutes | 1,321 s one step at a time, passing with the top's `routing/lane_m7` open | `.ci/run` with `CI_JOBS=1` from a clean clone with an empty HOME | 44f8679 |
+| CI wall time | aim 20 minutes | 1,100 s, passing with the top's `routing/lane_m7` open | `.ci/run` from a clean clone with an empty HOME | afd891b |
 | Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
 | Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +23.3 ps | `make signoff` of release 1.0 (lane SIGNOFF PASS; recorded on the same layout at 8ab4628) | b9d9ee5 |
 | Lane hold at FF | slack at least 0 | +11.3 ps, with the ingress inputs held to the -20 ps early budget that the top presents | same | same |
@@ -62,7 +62,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the lane. It places the lane and writes its abstract, then places the top globally with the lane as that abstract, and each placement stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. Both placed levels are then held to the floorplan and scan targets (`scripts/check_floorplan.tcl`), and `signoff run --early` judges both placed databases. A floorplan item that fails leaves its step open rather than failed only while `signoff/pending` lists it as `check-floorplan/LEVEL/ITEM`, and CI prints it with its measured figure and its row. An item without a row, an item that could not run and a row whose item passes each fail CI. The top's `routing/lane_m7` is open in this way. From a clean clone with an empty HOME, one step at a time (`CI_JOBS=1`, four threads), it passed with that item open in 1,321 s at commit 44f8679, of which the top's global placement took 479 s and its early run 123 s. That is over the 20-minute aim, and the default of two steps at a time, which runs the function checks beside the flow, was not timed from a clean clone. Before the top was placed in CI it passed in 199 s at commit 68e90d5, in 277 s at 46936f1, in 264 s at 51a817b, in 200 s at bf07681, in 176 s at aba25a7, in 243 s at 248a4a6, in 279 s at 7d2e888, in 253 s at 11a044e, in 211 s at 8e5bada, in 229 s at f73c095, in 265 s at 7c52ba0, in 192 s at 777fd14, in 199 s at ca7db13, in 217 s at fb71757, in 229 s at 42705ff and in 186 s at 0964919. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the lane. It places the lane and writes its abstract, then places the top globally with the lane as that abstract, and each placement stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The top's global placement is legalized (`flow/ci_legalize.tcl`), both placed levels are held to the floorplan and scan targets (`scripts/check_floorplan.tcl`), and `signoff run --early` judges both placed databases. A floorplan item that fails leaves its step open rather than failed only while `signoff/pending` lists it as `check-floorplan/LEVEL/ITEM`, and CI prints it with its measured figure and its row. An item without a row, an item that could not run and a row whose item passes each fail CI. The top's `routing/lane_m7` is open in this way. From a clean clone with an empty HOME, with the default two steps at a time on four threads each, it passed with that item open in 1,100 s at commit afd891b, while the top's router ran beside it on four threads; the top's global placement took 551 s of that and its early run 131 s. One step at a time (`CI_JOBS=1`) it passed in 1,321 s at commit 44f8679. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
 
 Other targets:
 
