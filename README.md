@@ -2,11 +2,11 @@
 
 Veena-CRG regenerates the invariant CRC in one reduction slice of a collective switch. It verifies the CRC-32 (variant header fields masked to ones) of every packet on four 256-bit ingress lanes, sends mod-3 residues of the ingress data to the reduction unit, checks the residues of the reduced data that comes back, folds the reduced 64-byte segments of each output packet into a partial CRC in any order, and sends a completion record with the rebuilt CRC to the egress packetizer. It is built in ASAP7 at a 1.0 GHz core clock, as two levels: the ingress lane `crg_lane`, hardened once and placed four times, and the top `veena_crg` with 1,280 output slots in five banks of SRAM macros.
 
-![veena_crg after routing](doc/images/veena_crg_routed.png)
+![veena_crg after placement](doc/images/veena_crg_placed.png)
 
-Release 1.0 is commit b9d9ee5, tagged `v1.0`. The design is **not signed off**. In a new clone with an empty build folder, `make signoff` built both levels from synthesis to GDS and gave the lane SIGNOFF PASS and the top SIGNOFF OPEN with one open item, a fault of the command: its port_buffers check takes a lane's pin as logic, and `make port-buffers` stands in. Setup passes at +2.3 ps and hold at +7.3 ps, the flat clock report measures 347.2 ps of insertion and 42.3 ps of skew with every macro and lane clock pin within 18.3 ps of its plan, drc, routing, LVS and drop pass, and every project script that `make signoff` runs passes. `make handoff` built the hand-off views from the same clone (runs/release-1.0.rst). The layout is that of the rebuild of both levels at commit 8ab4628 with the closure fixes of runs/top-rebuild.rst: the lane's supply pads redrawn and its early input budget matched to the top, the reduced stream's control pins moved to the middle of the notch's edge, the SRAM pin band removed, and an ECO that routes only the nets it changes. The RTL was frozen at commit 51059b0 and changed once since, at commit cf7aa2d, for the rtl sign-off check (1,280 slots, lane 8,157 cells, top 43,597, block 76,221 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, section RTL freeze).
+Release 1.0 (commit b9d9ee5, tagged `v1.0`) predates the mend of review finding SR-5. In it a lane abandons a packet without a verdict when a new start comes on its context or its second beat is lost, and drops without a verdict the chunks of a packet whose start it did not see, so a broken input packet can leave its slot's record good. Do not use it. The lanes now post a bad verdict for every such packet, on a second verdict port where a start beat also ends or cuts its own packet (Veena-CRG interface, sections Ingress lanes and Verdicts; runs/ingress-verdicts.rst). The design is **not signed off**. With the mend, at commit 908a0bb and with the lane tile and the L held at their RTL-freeze sizes, the lane was built from synthesis to GDS and signed off (SIGNOFF PASS), and the top was built through global routing, where it misses setup by 172.4 ps in the far banks' verdict tables and in finalize. The top's detailed routing was still running when this README was written, and nothing of the top has been signed off since the mend. The RTL was frozen at commit 51059b0 and changed since at commit cf7aa2d, for the rtl sign-off check, and at commit ba27fe4 for SR-5 (1,280 slots, lane 8,524 cells, top 47,843, block 81,935 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, sections RTL size and Outline).
 
-The picture is the routed top of the rebuild at commit 8ab4628 (runs/top-rebuild.rst), the same layout as release 1.0, drawn by `make layout-images` from the final DEF with `flow/routed_image.py`. Standard cells are coloured by unit, and the four lane tiles, their context macros and the ten slot-store macros are outlined, each macro named by its shape. `doc/images/crg_lane_routed.png` is the lane of the same build, drawn the same way, and `doc/images/veena_crg_placed.png` is an earlier placement of the top, drawn by the placement stage.
+The picture is the top's placement at commit 908a0bb, drawn by the placement stage, with each region outlined: the four lane tiles on the west edge, the west banks and ring beside them, and finalize, the far banks and the fold along the south of the notch. `doc/images/crg_lane_routed.png` is the routed lane of the same build, drawn by `make layout-images` from its final DEF with `flow/routed_image.py`, and `doc/images/veena_crg_routed.png` is the routed top of release 1.0, before the mend.
 
 ## Targets and results
 
@@ -14,45 +14,41 @@ Figures marked as estimates come from the flow's own reports on placed or global
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Segment interval (sustained workload) | at most 2.0 cycles | 2 | `signoff run --only lock,design,bench,mutants,coverage` in `make ci` from a clean checkout | 4af21a0 |
-| Completion latency | at most 18 cycles | 15 | same | 4af21a0 |
-| Residue latency | at most 4 cycles | 4 | same | 4af21a0 |
-| Mutants caught | bars of the limits | top 27 of 30 and 20 of 20 (survivors 8, 11 and 20), lane 29 of 30 and 19 of 20 (survivors 20 and 102); a second draw (`--seed 7`) catches 30 of 30 and 20 of 20 at the top and 28 of 30 and 19 of 20 in the lane | `make signoff` of release 1.0; second draw: `signoff run --only mutants --seed 7` | b9d9ee5; d15f1d8 |
-| Coverage of the top's bench | bars of the limits | passes, 760 of 760 lines and 227 of 227 branches | `make ci` | 4af21a0 |
+| Segment interval (sustained workload) | at most 2.0 cycles | 2 | `signoff run --only lock,design,bench,mutants,coverage` in `make ci` from a clean clone | afd891b |
+| Completion latency | at most 18 cycles | 15 | same | afd891b |
+| Residue latency | at most 4 cycles | 4 | same | afd891b |
+| Mutants caught | bars of the limits | top 28 of 30 and 20 of 20 (survivors 8 and 20); lane 29 of 30 and 18 of 20 (survivors 20, 104 and 105) | top: `make ci`; lane: `signoff run signoff/crg_lane.toml --record` | afd891b; 908a0bb |
+| Coverage of the top's bench | bars of the limits | passes, 100% of lines and branches | `make ci` | afd891b |
 | CI wall time | aim 20 minutes | 1,100 s, passing with the top's `routing/lane_m7` open | `.ci/run` from a clean clone with an empty HOME | afd891b |
-| Block size | about 50,000 cells | 76,221 at synthesis (top 43,597 with the four lane instances, lane 8,157) at 1,280 slots | `make place LEVEL=veena_crg`, synth_units.txt | cf7aa2d |
-| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +23.3 ps | `make signoff` of release 1.0 (lane SIGNOFF PASS; recorded on the same layout at 8ab4628) | b9d9ee5 |
-| Lane hold at FF | slack at least 0 | +11.3 ps, with the ingress inputs held to the -20 ps early budget that the top presents | same | same |
-| Lane clock insertion / skew | 350 ps / 80 ps | 183.0 ps max, 172.2 ps mean / 21.1 ps at SS | flow report of the routed lane in the release build (final_clock.txt) | b9d9ee5 |
-| Lane context macro clock pins | within 25 ps of plan | 15.4 ps | same | same |
-| Lane static IR drop | 0.5% | 0.414% | `make signoff` of release 1.0 | b9d9ee5 |
-| Lane DRC | no class beyond a stock block's | passes, markers in stock classes only | same | same |
-| Top setup at placement, SS | no worse than -50 ps | +2.8 ps (ideal clocks, estimate) | placement stage of the release build, place_timing.txt | b9d9ee5 |
-| Top floorplan and scan targets | scripts/check_floorplan.tcl | 26 of 27 pass; fails routing/lane_m7 (the lane abstract blocks 9.61% of its M7, at most 5%); 16 chains | `make check-floorplan LEVEL=veena_crg` | b9d9ee5 |
-| Scan shift, four-state simulation | every chain shifts, no unknown control output | 16 chains of the top and 2 of the lane on the routed netlists, pass; four-state pass | `make scan-shift`, `make four-state` | b9d9ee5 |
-| Top clock insertion / skew at SS | 350 ps / 80 ps | 347.2 ps max, 324.9 ps mean / 42.3 ps, measured flat over 9,968 registers (FF: 213.7 / 32.7 ps) | `make clock-arrivals` (doc/clock_arrivals.rst) | b9d9ee5 |
-| Top macro and lane clock pins | within 25 ps of plan | 18.3 ps at SS, 5.7 ps at FF, 22 pins, passes | same | same |
-| Top global routing | no overflow | 0 overflow, 483,625 um, without the SRAM pin band; setup +8.3 ps and hold +5.3 ps after repair (estimate) | route stage of the release build, global_route_repair_timing.txt | b9d9ee5 |
-| Top setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +2.3 ps (bank 2's 256x64 macro into its 256x34 macro, an estimate on the generated macro views); flat timing +2.3 ps | `make signoff` of release 1.0 (top SIGNOFF OPEN on the port_buffers tool row; recorded on the same layout at 8ab4628), with its flat timing | b9d9ee5 |
-| Top hold at FF | slack at least 0 | +7.3 ps; flat timing +7.3 ps | same | same |
-| Top detailed routing and DRC | no violation; no class beyond a stock block's | 0 router violations, routing check passes; drc passes on 51 draws of the same layout, which together reached 350 of the 384 windows over the L (runs/top-drc-windows.rst) | same | same |
-| Top static IR drop | 2.5% | 1.30% VDD, 0.66% VSS | same | same |
-| Top LVS | clean | pass (0 shorts, 0 opens) | same | same |
-| Hold buffers and SLVT share (block) | under 10% / at most 25% | 3.66% (lane 6.14%, top 1.74%) / none | `make clock-arrivals` | b9d9ee5 |
+| Block size | about 50,000 cells | 81,935 at synthesis (top 47,843 with the four lane instances, lane 8,524) at 1,280 slots | `make top-backend`, synth_units.txt | 908a0bb |
+| Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +13.9 ps | `signoff run signoff/crg_lane.toml --record` (SIGNOFF PASS) | 908a0bb |
+| Lane hold at FF | slack at least 0 | +9.1 ps, with the ingress inputs held to the -20 ps early budget that the top presents | same | 908a0bb |
+| Lane clock insertion / skew | 350 ps / 80 ps | 193.7 ps max, 184.1 ps mean / 28.3 ps at SS | flow report of the routed lane (final_clock.txt) | 908a0bb |
+| Lane context macro clock pins | within 25 ps of plan | 11.9 ps | same | 908a0bb |
+| Lane static IR drop | 0.5% | 0.460% | lane sign-off | 908a0bb |
+| Lane DRC and LVS | no class beyond a stock block's; clean | pass | same | 908a0bb |
+| Top setup at placement, SS | no worse than -50 ps | **-81.2 ps** (ideal clocks, estimate), bank 4's verdict table | placement stage, place_timing.txt | 908a0bb |
+| Top floorplan and scan targets | scripts/check_floorplan.tcl | 26 of 27 pass on the legalized global placement; fails routing/lane_m7 (9.61%, at most 5%); 16 chains | `make ci` | afd891b |
+| Scan shift, four-state simulation | every chain shifts, no unknown control output | 2 chains of the routed lane and 16 of the placed top shift, pass; four-state passes on the RTL | `make scan-shift`, `make four-state` | 908a0bb |
+| Top clock insertion / skew at SS | 350 ps / 80 ps | 330.7 ps max, 311.7 ps mean / 34.1 ps after the clock tree (estimate, placed wires); not measured on the routed top | clock tree stage | 908a0bb |
+| Top global routing | no overflow | 0 overflow, 702,165 um; **setup -172.4 ps** (TNS -15.2 ns) and hold +0.4 ps after repair (estimate) | route stage, global_route_repair_timing.txt | 908a0bb |
+| Top setup, hold, DRC, LVS, drop and macro clock pins at sign-off | the limits | not run on this layout | | |
+| SLVT share (top) | at most 25% | none at placement | place_utilization.txt | 908a0bb |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots and its freeze, the testbench (ten runs, all passing), the mutants and coverage bars, the constraints by level and mode, both levels' layouts from synthesis to GDS and views, the lane's sign-off, and at the top setup, hold, slews, clock insertion, skew, macro clock pins, drc, LVS and drop within their limits in sign-off and the project's scripts (runs/top-rebuild.rst). The top's drc no longer finds the lane's supply pads (runs/lane-supply-pads.rst), and the ECO routes only the nets that it changes, after the cause of the router's DRT-1231 stop was found (runs/top-eco-access.rst). The hand-off views are built by `make handoff`, the clock arrival report by `make clock-arrivals`, and `make check-views` holds the views to the layout. Release 1.0 was built at commit b9d9ee5 in a new clone with an empty build folder, through `make signoff`, `make handoff` and both levels' `--release` runs (runs/release-1.0.rst).
+Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots with the ingress verdict mend, the testbench (eleven runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off (SIGNOFF PASS), and CI with the top's global placement and floorplan check. The flow, the hand-off views (`make handoff`), the clock arrival report (`make clock-arrivals`) and the views check (`make check-views`) are as they were for release 1.0 (runs/release-1.0.rst), which met every target but the port_buffers `tool:` row.
 
 Open:
-- Sign-off's port_buffers check takes a lane's pin as logic, so the 1,134 ingress ports that run straight into the lanes count as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in and passes on both routed levels of release 1.0. This `tool:` row is the top's only open sign-off item, and the top's `--release` run fails on it alone.
-- Each draw of the top's drc checks 103 of the die's 512 windows of 9.79 um. 51 draws of the release's layout all passed and together reached 350 of the 384 windows over the L (runs/top-drc-windows.rst). The other 34, 24 of them over the lane column, were not checked. The draws land there about twelve times less often than elsewhere, and only the top's own shapes over the lanes go unchecked, since the lane's own sign-off checks the whole lane cell.
-- The top's setup margin is +2.3 ps, on a path between bank 2's two macros whose figure rests on the generated macro views. The ECO's repair had taken it to +7.0 ps before the new routes near it moved it back.
-- `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks. The blocked area is the supply stacks of the lane's denser grid, which came after the check last passed at 4af21a0: 26 full-height columns 0.146 um wide over the rail stacks under the lane's M9 straps (4.3% alone) and the stacks over its context macro's supply pins. The top routed over the lanes without a violation or overflow. The miss stands in `signoff/pending` as `check-floorplan/veena_crg/routing/lane_m7`.
-- `make check-views` on release 1.0 fails 15 of its 61 items, all on the top's timing model: it is 5.6 to 8.1 ps optimistic on input setup under the budgets' driver, 46.5 ps on `scan_in[6]` at SS, and without the early clock-to-output (up to 33 ps earlier than the model); the abstract, layout and LVS items pass (doc/integration.rst, section on the timing model's limits). The models are written with ideal input slew. The miss stands in `signoff/pending` as `check-views/veena_crg/timing`.
-- Top mutant survivor 8 inverts the clock at the clock gate of completion queue entry 6 (`u_queue.g_entry[6].u_gate.u_cell`, pin CLK). The draw names the pin's net by another of its names, a verdict row gate's `clk`, so it read earlier as a verdict row's gate. With the clock inverted, the entry loads on the falling edge, half a cycle early, with the same record. Only a read of entry 6 at the next rising edge could see the difference, and that needs the queue full (16 records) while a record is written. The `rs_ready` rule forbids this, because the queue's occupancy, the record being written, the segments in flight, the beat being taken and one more must fit in 16 entries before a beat is accepted. The mutant was worked through in the RTL and the gate's simulation model, and no simulation beyond the mutation check has shown it.
-- Mutant survivors without a test: top 11 and lane 20 (the lane's `match_recent` forwarding), 20 (the ring crossing's `pending`) and lane 102 (a lost reset of `write_framing_extra`). Each of these was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `pending` would need the core to hold its acknowledge for about 130 ns, and `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. The sign-off runs of release 1.0 left survivors 8, 11 and 20 at the top and 20 and 102 in the lane. A second draw (`--seed 7`) left survivor 110 at the top, a lost reset of one verdict row, which the `core_reset` test now catches, and lane survivors 9, 17 and 106, which the same kind of reasoning finds not observable (runs/top-review-draws.rst).
-- By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`. They stay in the frozen RTL, and no simulation beyond the mutation check has shown it.
+- The top does not close timing with the mend. Placement gave -81.2 ps and global routing, after repair, -172.4 ps (TNS -15.2 ns), in the far banks' verdict tables and finalize's length correction (runs/ingress-verdicts.rst). Bank 4's worst paths run through 17 of its cells that stand in bank 3's strip, 40 to 60 um from their table, and through wire buffers that go as far west as x 159 um. The verdict table's second posting ports added about 750 cells a bank, and the top's outline and the lane tile are held at their RTL-freeze sizes, so the west banks start at 78.6% instead of 75%. The top's detailed routing, ECO, sign-off, the project's scripts on the routed top, `make handoff` and `make check-views` had not run on this layout when this README was written, so every top figure at sign-off is missing.
+- Sign-off's port_buffers check takes a lane's pin as logic, so it names the top's inputs that run straight into the lanes (1,134 at release 1.0) as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in: it judges every port that the check judges, outputs included, reads the check's finding from the level's sign-off report, and fails when the finding names any other port. It was shown to fail on a report with one extra port and on a database with an output's buffer removed, and it passed on the lane's sign-off report of this build; it has not run on a routed top with the new script. This `tool:` row stays in `signoff/pending`.
+- A packet whose later chunks never arrive stays open in its lane, and its bad verdict is posted only when the next start on its context abandons it (Veena-CRG interface, section Ingress lanes). When that start comes after the packet's slot completes, the verdict lands on the slot's next use, so the integration assumption on the completing segment's distance from the deciding beat cannot cover it.
+- `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks: 26 full-height columns 0.146 um wide over the rail stacks under the lane's M9 straps (4.3% alone) and the stacks over its context macro's supply pins. CI shows it as open, and it stands in `signoff/pending` as `check-floorplan/veena_crg/routing/lane_m7`. After repair, bank 1 stood at 85.3% of its region, over the check's 85%, on the placed database, which the check has not judged.
+- `make check-views` on release 1.0 failed 15 of its 61 items, all on the top's timing model (ideal input slew, up to 8.1 ps optimistic on input setup, 46.5 ps on `scan_in[6]`, and no early clock-to-output, up to 33 ps); the row `check-views/veena_crg/timing` stays in `signoff/pending` with those figures until the check runs on a routed top again.
+- The DRC windows of release 1.0's layout (350 of the 384 over the L, runs/top-drc-windows.rst) say nothing of the new layout, on which no draw has run.
+- Top mutant survivor 8 inverts the clock at the clock gate of completion queue entry 6 (`u_queue.g_entry[6].u_gate.u_cell`, pin CLK). With the clock inverted, the entry loads on the falling edge, half a cycle early, with the same record. Only a read of entry 6 at the next rising edge could see the difference, and that needs the queue full (16 records) while a record is written, which the `rs_ready` rule forbids: the queue's occupancy, the record being written, the segments in flight, the beat being taken and one more must fit in 16 entries before a beat is accepted.
+- Mutant survivors without a test: top 20 (the ring crossing's `pending`), lane 20 (the lane's `match_recent` forwarding), lane 104 (a lost reset of `write_framing_extra`) and lane 105 (`third_valid` held at 1 in the lane's `verdict_bad`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. `pending` would need the core to hold its acknowledge for about 130 ns. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. `vd_bad` with `third_valid` held at 1 changes only while `vd_valid` is low, and the top takes a lane's bad bit only with its valid bit (`post_bad` is used only through `post_valid`'s row decode). No simulation beyond the mutation check has shown any of them.
+- By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`.
 
 ## Using the repository
 
