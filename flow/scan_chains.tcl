@@ -188,20 +188,26 @@ proc port_input_net {bterm} {
   return $net
 }
 
+# Return the instance that drives a net, or NULL, and the count of its loads
+proc net_driver {net} {
+  set driver "NULL"
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [list $driver $loads]
+}
+
 # Return the input of the buffer nearest the flops in the buffer chain that drives a port
 proc port_buffer_input {bterm} {
   set input "NULL"
   set net [$bterm getNet]
   while {1} {
-    set driver "NULL"
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
+    lassign [net_driver $net] driver loads
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       return $input
     }
@@ -283,15 +289,7 @@ proc remove_unloaded_buffers {names} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
       continue
     }
-    set driver "NULL"
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
+    lassign [net_driver $net] driver loads
     if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
