@@ -3,7 +3,7 @@ Veena-CRG integration notes
 
 Veena-CRG regenerates the invariant CRC of one reduction slice, and you place it sixteen times, once for each slice. Each copy has 1,280 output slots and contains 14 SRAM macros, a 64x64 register file in each of its four ingress lanes and five 256x34 and five 256x64 macros in its slot store. Its outline is an L, a box of 313.20 x 156.60 um whose north-east quarter (x 156.60 to 313.20, y 78.30 to 156.60) is notched for the reduction unit's operand buffer, so the block covers 36,785 um\ :sup:`2` (Veena-CRG specification, sections Floorplan and RTL freeze).
 
-The block is not signed off. The figures in these notes come from the build of both levels at commit 8ab4628 (run record *Rebuild of both levels with the closure fixes*), unless they name another source. Release 1.0, built at commit b9d9ee5 from an empty build folder, gave the same layout and the same figures (run record *Release 1.0*). Section Sign-off state gives what is still open.
+The block is not signed off. The figures in these notes come from the build of both levels at commit 8ab4628 (run record *Rebuild of both levels with the closure fixes*), unless they name another source. Release 1.0, built at commit b9d9ee5 from an empty build folder, gave the same layout and the same figures (run record *Release 1.0*). Release 1.0 predates the mend of design review finding SR-5, which gives every ingress packet that a lane sees a verdict, and the design with the mend has not been routed at the top (run record *Ingress verdicts*). Its ports, outline and constraints are those given here, and its pins stand where section Outline and abstract gives them, except the completion pins, which its floorplan puts at x 147.95 to 187.93 um (placement at commit 908a0bb). Its layout figures will replace these once it is routed. Section Sign-off state gives what is still open.
 
 Outline and abstract
 --------------------
