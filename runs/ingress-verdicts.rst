@@ -63,4 +63,4 @@ The comparison with release 1.0 separates two changes, the verdict table's large
 Not run
 -------
 
-Detailed routing of the top was still running when this record was written, after a first iteration that left 78,745 violations (51,404 in the earlier routing of runs/top-routing.rst). The top's ECO, sign-off, the project's scripts on the routed top, ``make handoff``, ``make check-views`` and the DRC window draws of the new layout were not run. The top's floorplan check on the placed database was not run either. CI runs it on the legalized global placement, where it passes all but ``routing/lane_m7``, but bank 1 stood at 85.3% after repair, over the check's 85%.
+Detailed routing of the top was stopped in its fourth iteration, because it was not converging and the layout already missed setup by far more than the ECO can repair. Its first three iterations took 37, 44 and 39 minutes and left 78,745, 43,296 and 41,454 violations (51,404 and 22,543 after the first two in runs/top-routing.rst). The top's ECO, sign-off, the project's scripts on the routed top, ``make handoff``, ``make check-views`` and the DRC window draws of the new layout were not run. The top's floorplan check on the placed database was not run either. CI runs it on the legalized global placement, where it passes all but ``routing/lane_m7``, but bank 1 stood at 85.3% after repair, over the check's 85%.

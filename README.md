@@ -4,7 +4,7 @@ Veena-CRG regenerates the invariant CRC in one reduction slice of a collective s
 
 ![veena_crg after placement](doc/images/veena_crg_placed.png)
 
-Release 1.0 (commit b9d9ee5, tagged `v1.0`) predates the mend of review finding SR-5. In it a lane abandons a packet without a verdict when a new start comes on its context or its second beat is lost, and drops without a verdict the chunks of a packet whose start it did not see, so a broken input packet can leave its slot's record good. Do not use it. The lanes now post a bad verdict for every such packet, on a second verdict port where a start beat also ends or cuts its own packet (Veena-CRG interface, sections Ingress lanes and Verdicts; runs/ingress-verdicts.rst). The design is **not signed off**. With the mend, at commit 908a0bb and with the lane tile and the L held at their RTL-freeze sizes, the lane was built from synthesis to GDS and signed off (SIGNOFF PASS), and the top was built through global routing, where it misses setup by 172.4 ps in the far banks' verdict tables and in finalize. The top's detailed routing was still running when this README was written, and nothing of the top has been signed off since the mend. The RTL was frozen at commit 51059b0 and changed since at commit cf7aa2d, for the rtl sign-off check, and at commit ba27fe4 for SR-5 (1,280 slots, lane 8,524 cells, top 47,843, block 81,935 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, sections RTL size and Outline).
+Release 1.0 (commit b9d9ee5, tagged `v1.0`) predates the mend of review finding SR-5. In it a lane abandons a packet without a verdict when a new start comes on its context or its second beat is lost, and drops without a verdict the chunks of a packet whose start it did not see, so a broken input packet can leave its slot's record good. Do not use it. The lanes now post a bad verdict for every such packet, on a second verdict port where a start beat also ends or cuts its own packet (Veena-CRG interface, sections Ingress lanes and Verdicts; runs/ingress-verdicts.rst). The design is **not signed off**. With the mend, at commit 908a0bb and with the lane tile and the L held at their RTL-freeze sizes, the lane was built from synthesis to GDS and signed off (SIGNOFF PASS), and the top was built through global routing, where it misses setup by 172.4 ps in the far banks' verdict tables and in finalize. The top's detailed routing did not converge and was stopped, and nothing of the top has been signed off since the mend. The RTL was frozen at commit 51059b0 and changed since at commit cf7aa2d, for the rtl sign-off check, and at commit ba27fe4 for SR-5 (1,280 slots, lane 8,524 cells, top 47,843, block 81,935 at synthesis; the L in a 313.20 x 156.60 um box, die 36,785 um2, core 35,775 um2; Veena-CRG specification, sections RTL size and Outline).
 
 The picture is the top's placement at commit 908a0bb, drawn by the placement stage, with each region outlined: the four lane tiles on the west edge, the west banks and ring beside them, and finalize, the far banks and the fold along the south of the notch. `doc/images/crg_lane_routed.png` is the routed lane of the same build, drawn by `make layout-images` from its final DEF with `flow/routed_image.py`, and `doc/images/veena_crg_routed.png` is the routed top of release 1.0, before the mend.
 
@@ -40,7 +40,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots with the ingress verdict mend, the testbench (eleven runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off (SIGNOFF PASS), and CI with the top's global placement and floorplan check. The flow, the hand-off views (`make handoff`), the clock arrival report (`make clock-arrivals`) and the views check (`make check-views`) are as they were for release 1.0 (runs/release-1.0.rst), which met every target but the port_buffers `tool:` row.
 
 Open:
-- The top does not close timing with the mend. Placement gave -81.2 ps and global routing, after repair, -172.4 ps (TNS -15.2 ns), in the far banks' verdict tables and finalize's length correction (runs/ingress-verdicts.rst). Bank 4's worst paths run through 17 of its cells that stand in bank 3's strip, 40 to 60 um from their table, and through wire buffers that go as far west as x 159 um. The verdict table's second posting ports added about 750 cells a bank, and the top's outline and the lane tile are held at their RTL-freeze sizes, so the west banks start at 78.6% instead of 75%. The top's detailed routing was still running when this README was written, and its ECO, sign-off, the project's scripts on the routed top, `make handoff` and `make check-views` had not run, so every top figure at sign-off is missing. The miss stands in `signoff/pending` as `flow/veena_crg/setup` with the global routing figure.
+- The top does not close timing with the mend. Placement gave -81.2 ps and global routing, after repair, -172.4 ps (TNS -15.2 ns), in the far banks' verdict tables and finalize's length correction (runs/ingress-verdicts.rst). Bank 4's worst paths run through 17 of its cells that stand in bank 3's strip, 40 to 60 um from their table, and through wire buffers that go as far west as x 159 um. The verdict table's second posting ports added about 750 cells a bank, and the top's outline and the lane tile are held at their RTL-freeze sizes, so the west banks start at 78.6% instead of 75%. The top's detailed routing was stopped after three iterations left 78,745, 43,296 and 41,454 violations, and its ECO, sign-off, the project's scripts on the routed top, `make handoff` and `make check-views` have not run, so every top figure at sign-off is missing. The miss stands in `signoff/pending` as `flow/veena_crg/setup` with the global routing figure.
 - Sign-off's port_buffers check takes a lane's pin as logic, so it names the top's inputs that run straight into the lanes (1,134 at release 1.0) as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in: it judges every port that the check judges, outputs included, reads the check's finding from the level's sign-off report, and fails when the finding names any other port. It was shown to fail on a report with one extra port and on a database with an output's buffer removed, and it passed on the lane's sign-off report of this build; it has not run on a routed top with the new script. This `tool:` row stays in `signoff/pending`.
 - A packet whose later chunks never arrive stays open in its lane, and its bad verdict is posted only when the next start on its context abandons it (Veena-CRG interface, section Ingress lanes). When that start comes after the packet's slot completes, the verdict lands on the slot's next use, so the integration assumption on the completing segment's distance from the deciding beat cannot cover it.
 - `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks: 26 full-height columns 0.146 um wide over the rail stacks under the lane's M9 straps (4.3% alone) and the stacks over its context macro's supply pins. CI shows it as open, and it stands in `signoff/pending` as `check-floorplan/veena_crg/routing/lane_m7`. After repair, bank 1 stood at 85.3% of its region, over the check's 85%, on the placed database, which the check has not judged.
