@@ -156,29 +156,16 @@ join_regions
 
 # Spread each unit over its region, row by row, in the order global placement left it
 # The legalizer checks every site that it passes against the regions, and carrying units from far outside their
-# regions kept it searching for over half an hour. The units are spread over the part of the region's largest box
-# that they took in global placement, grown until they fill at most 65% of it, so that a sparse region keeps
-# its units together. Units only pulled to the nearest edge pile up there and leave the legalizer as slow.
+# regions kept it searching for over half an hour. The units are spread over the part of a box that they took in
+# global placement, grown until they fill at most 65% of it, so that a sparse region keeps its units together.
+# Units only pulled to the nearest edge pile up there and leave the legalizer as slow.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-foreach region [$block getRegions] {
-  set box [lindex [lsort -integer -decreasing -index 0 [lmap box [$region getBoundaries] {
-    list [expr {[$box getDX] * [$box getDY]}] $box
-  }]] 0 1]
-  set units {}
-  set total 0
-  foreach inst [concat {*}[lmap group [$region getGroups] {$group getInsts}]] {
-    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lappend units [list $x $y $inst]
-    incr total [[$inst getMaster] getWidth]
-  }
-  if {![llength $units]} {
-    continue
-  }
+
+# Spread units over one box of their region
+proc spread_in_box {box units total} {
+  global block core site_width row_height
   set xs [lsort -integer [lmap unit $units {lindex $unit 0}]]
   set ys [lsort -integer [lmap unit $units {lindex $unit 1}]]
   set x0 [expr {max([$box xMin], [lindex $xs 0])}]
@@ -242,6 +229,58 @@ foreach region [$block getRegions] {
       $inst setLocation $x [expr {$first_row + $row * $row_height}]
       set cursor [expr {$x + $unit_width}]
       incr along $unit_width
+    }
+  }
+}
+
+foreach region [$block getRegions] {
+  set units {}
+  set total 0
+  foreach inst [concat {*}[lmap group [$region getGroups] {$group getInsts}]] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend units [list $x $y $inst]
+    incr total [[$inst getMaster] getWidth]
+  }
+  if {![llength $units]} {
+    continue
+  }
+
+  # Share the units out over the region's boxes from the south when the largest box cannot hold them at 65%
+  # A far bank's strip between its macros was 82% full with the verdict table's second posting ports, and
+  # legalization then pushed 62 of bank 4's cells out of its region, most into bank 3's strip.
+  set boxes [lsort -integer -decreasing -index 0 [lmap box [$region getBoundaries] {
+    list [expr {[$box getDX] * [$box getDY]}] $box
+  }]]
+  lassign [lindex $boxes 0] largest_area largest
+  if {[llength $boxes] == 1 || 0.65 * $largest_area >= double($total) * $row_height} {
+    spread_in_box $largest $units $total
+    continue
+  }
+  set boxes [lsort -integer -index 0 [lmap entry $boxes {list [[lindex $entry 1] yMin] {*}$entry}]]
+  set area_sum 0
+  foreach entry $boxes {
+    incr area_sum [lindex $entry 1]
+  }
+  set units [lsort -integer -index 1 $units]
+  set passed 0
+  set area_passed 0
+  foreach entry $boxes {
+    lassign $entry -> area box
+    incr area_passed $area
+    set share {}
+    set share_total 0
+    while {[llength $units] && ($area_passed == $area_sum || $passed < double($total) * $area_passed / $area_sum)} {
+      set units [lassign $units unit]
+      lappend share $unit
+      set unit_width [[[lindex $unit 2] getMaster] getWidth]
+      incr share_total $unit_width
+      incr passed $unit_width
+    }
+    if {[llength $share]} {
+      spread_in_box $box $share $share_total
     }
   }
 }
