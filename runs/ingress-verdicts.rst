@@ -58,7 +58,22 @@ The top did not close at placement or global routing. The flow's own reports, wi
 
 Global routing found no overflow but needed 702,165 um of wire, against 483,625 um for release 1.0. Repair brought setup to -28.2 ps, and the legalization and incremental routing after it took it back to -172.4 ps. A timing report of the same global routing, run in a session of its own on the clock tree's database, lists the worst endpoints in the far banks' verdict tables (row flags, row clock gate enables and the completed slot's read into ``verdict_flags``) and in finalize's length correction. Bank 4's worst paths pass through 17 of its cells that stand in bank 3's strip, 40 to 60 um west of its table: the bank select of the carried verdicts, the inverters of ``done_row`` and of the posting addresses (``u_verdicts.g88`` at x 230.6 um, its table at x 273 to 292 um). On the worst path, five buffers between x 159 and 227 um carry the inverted ``done_row`` select back to the table in 397 ps, and three more carry the read bit through x 187 um to ``verdict_flags`` in 177 ps. At placement the west banks stood at 82.0% to 85.3% and the far banks at 42.4% and 45.2%.
 
-The comparison with release 1.0 separates two changes, the verdict table's larger logic and the new floorplan, and neither was tried alone in this session. The placement of the bank cells that stand outside their bank is the first thing to look at.
+Bank 4's cells left their region because the placement stage spreads a region's units over its largest box only. For a far bank that is the strip between its macros, which the larger verdict table filled to 82%, and the legalization that follows pushed the overflow out: 62 of bank 4's cells ended outside its group, 54 in none and 8 in bank 3's. The stage now shares a region's units out over its boxes from the south when the largest box cannot hold them at 65%, so part of a far bank stands in the band above its macros (commit c04d773). Run from the same power grid database in a build folder of its own, through the clock tree and global routing with its repair:
+
+=====================================  ==================  ==================
+Figure (flow's own reports)            Commit 908a0bb      Spread over boxes
+=====================================  ==================  ==================
+placement setup, ideal clocks          -81.2 ps            -35.3 ps
+placement TNS                          -820.3 ps           -37.9 ps
+clock tree setup / hold at FF          -15.9 ps / +1.2 ps  -11.0 ps / -9.7 ps
+global routing setup, before repair    -137.5 ps           -84.8 ps
+global routing TNS, before repair      -15,247.1 ps        -4,466.8 ps
+global routing wire                    702,165 um          679,873 um
+repair_timing, before legalization     -28.2 ps            +0.6 ps
+after legalization and rerouting       -172.4 ps           -65.5 ps
+=====================================  ==================  ==================
+
+After the legalization and rerouting that follow repair, the spread layout's TNS was -1,870.3 ps against -15,190.5 ps, and its hold at FF +2.5 ps. The wire stays about 40% above release 1.0's 483,625 um, and what adds it was not found in this session. Neither the verdict table's larger logic nor the new floorplan was tried alone.
 
 Not run
 -------

@@ -40,7 +40,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots with the ingress verdict mend, the testbench (eleven runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off (SIGNOFF PASS), and CI with the top's global placement and floorplan check. The flow, the hand-off views (`make handoff`), the clock arrival report (`make clock-arrivals`) and the views check (`make check-views`) are as they were for release 1.0 (runs/release-1.0.rst), which met every target but the port_buffers `tool:` row.
 
 Open:
-- The top does not close timing with the mend. Placement gave -81.2 ps and global routing, after repair, -172.4 ps (TNS -15.2 ns), in the far banks' verdict tables and finalize's length correction (runs/ingress-verdicts.rst). Bank 4's worst paths run through 17 of its cells that stand in bank 3's strip, 40 to 60 um from their table, and through wire buffers that go as far west as x 159 um. The verdict table's second posting ports added about 750 cells a bank, and the top's outline and the lane tile are held at their RTL-freeze sizes, so the west banks start at 78.6% instead of 75%. The top's detailed routing was stopped after three iterations left 78,745, 43,296 and 41,454 violations, and its ECO, sign-off, the project's scripts on the routed top, `make handoff` and `make check-views` have not run, so every top figure at sign-off is missing. The miss stands in `signoff/pending` as `flow/veena_crg/setup` with the global routing figure.
+- The top does not close timing with the mend. Placement gave -81.2 ps and global routing, after repair, -172.4 ps (TNS -15.2 ns), in the far banks' verdict tables and finalize's length correction (runs/ingress-verdicts.rst). Bank 4's worst paths run through 17 of its cells that stand in bank 3's strip, 40 to 60 um from their table, and through wire buffers that go as far west as x 159 um. The placement stage had spread each far bank over the strip between its macros only, which the larger verdict table filled to 82%. It now shares a region's units out over its boxes (commit c04d773), which, tried through global routing on the same netlist, gave -35.3 ps at placement and -84.8 ps on global routing before repair, and -65.5 ps (TNS -1.87 ns) after repair and legalization; that layout was not routed in detail. Global routing still needs about 40% more wire than release 1.0, for reasons not found. The verdict table's second posting ports added about 750 cells a bank, and the top's outline and the lane tile are held at their RTL-freeze sizes, so the west banks start at 78.6% instead of 75%. The top's detailed routing was stopped after three iterations left 78,745, 43,296 and 41,454 violations, and its ECO, sign-off, the project's scripts on the routed top, `make handoff` and `make check-views` have not run, so every top figure at sign-off is missing. The miss stands in `signoff/pending` as `flow/veena_crg/setup` with the global routing figure.
 - Sign-off's port_buffers check takes a lane's pin as logic, so it names the top's inputs that run straight into the lanes (1,134 at release 1.0) as unbuffered, although each lane buffers every input at its own pin. `make port-buffers` (`scripts/port_buffers.tcl`) stands in: it judges every port that the check judges, outputs included, reads the check's finding from the level's sign-off report, and fails when the finding names any other port. It was shown to fail on a report with one extra port and on a database with an output's buffer removed, and it passed on the lane's sign-off report of this build; it has not run on a routed top with the new script. This `tool:` row stays in `signoff/pending`.
 - A packet whose later chunks never arrive stays open in its lane, and its bad verdict is posted only when the next start on its context abandons it (Veena-CRG interface, section Ingress lanes). When that start comes after the packet's slot completes, the verdict lands on the slot's next use, so the integration assumption on the completing segment's distance from the deciding beat cannot cover it.
 - `make check-floorplan LEVEL=veena_crg` fails `routing/lane_m7`: the lane's abstract blocks 9.61% of its M7, against the 5% that the check allows the lane's supply stacks: 26 full-height columns 0.146 um wide over the rail stacks under the lane's M9 straps (4.3% alone) and the stacks over its context macro's supply pins. CI shows it as open, and it stands in `signoff/pending` as `check-floorplan/veena_crg/routing/lane_m7`. After repair, bank 1 stood at 85.3% of its region, over the check's 85%, on the placed database, which the check has not judged.
