@@ -131,6 +131,8 @@ verdicts, lane sign-off        crg_lane   908a0bb  sign-off          +13.9     0
 verdicts, top placement        veena_crg  908a0bb  placement         -81.2     -820.3      15.9       n/a       n/a       7,947
 verdicts, top clock tree       veena_crg  908a0bb  clock tree        -15.9     -56.0       1.2        n/a       n/a       not read
 verdicts, top global route     veena_crg  908a0bb  global route      -172.4    -15,190.5   0.4        0         n/a       not read
+verdicts, boxes shared, place  veena_crg  c04d773  placement         -35.3     -37.9       15.9       n/a       n/a       7,976
+verdicts, boxes shared, route  veena_crg  c04d773  global route      -65.5     -1,870.3    2.5        0         n/a       not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
