@@ -27,11 +27,11 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Lane context macro clock pins | within 25 ps of plan | 11.9 ps | same | 908a0bb |
 | Lane static IR drop | 0.5% | 0.460% | lane sign-off | 908a0bb |
 | Lane DRC and LVS | no class beyond a stock block's; clean | pass | same | 908a0bb |
-| Top setup at placement, SS | no worse than -50 ps | **-81.2 ps** (ideal clocks, estimate), bank 4's verdict table | placement stage, place_timing.txt | 908a0bb |
+| Top setup at placement, SS | no worse than -50 ps | -35.3 ps with the far banks shared over their region's boxes; **-81.2 ps** before (ideal clocks, estimates), bank 4's verdict table | placement stage, place_timing.txt | c04d773; 908a0bb |
 | Top floorplan and scan targets | scripts/check_floorplan.tcl | 26 of 27 pass on the legalized global placement; fails routing/lane_m7 (9.61%, at most 5%); 16 chains | `make ci` | afd891b |
 | Scan shift, four-state simulation | every chain shifts, no unknown control output | 2 chains of the routed lane and 16 of the placed top shift, pass; four-state passes on the RTL | `make scan-shift`, `make four-state` | 908a0bb |
 | Top clock insertion / skew at SS | 350 ps / 80 ps | 330.7 ps max, 311.7 ps mean / 34.1 ps after the clock tree (estimate, placed wires); not measured on the routed top | clock tree stage | 908a0bb |
-| Top global routing | no overflow | 0 overflow, 702,165 um; **setup -172.4 ps** (TNS -15.2 ns) and hold +0.4 ps after repair (estimate) | route stage, global_route_repair_timing.txt | 908a0bb |
+| Top global routing | no overflow | 0 overflow; **setup -65.5 ps** (TNS -1.87 ns) and hold +2.5 ps after repair with the far banks shared over their boxes, 679,873 um; -172.4 ps (TNS -15.2 ns) and 702,165 um before (estimates) | route stage's global routing and repair, global_route_repair_timing.txt | c04d773; 908a0bb |
 | Top setup, hold, DRC, LVS, drop and macro clock pins at sign-off | the limits | not run on this layout | | |
 | SLVT share (top) | at most 25% | none at placement | place_utilization.txt | 908a0bb |
 
