@@ -38,10 +38,11 @@ set placed_area [expr {[cell_area] + $macro_area}]
 set lane_area [expr {[llength $lanes] * $lane_width * $lane_height}]
 set height 156.60
 
-# Give the west banks the width between the lane column and the residue registers' 8 um before the notch
+# Give the west banks the width between the lane column and the residue registers' strip before the notch
 # The west banks stand 42 um tall beside the lanes. Their starting utilization must stay within the floorplan
 # check's band of 70% to 85%.
-set south_start [expr {$height - $margin - 8.0}]
+set residue_width 8.0
+set south_start [expr {$height - $margin - $residue_width}]
 set west_bank_width [expr {$south_start - 1.0 - $margin - $lane_width - 1.0}]
 set west_bank_utilization [expr {$bank_area / $west_bank_width / $macro_height}]
 
@@ -197,7 +198,7 @@ make_region ring [list [list $west_x [expr {$height - $margin - $ring_height}] [
 
 # Put the residue retiming registers in a strip along the notch's west edge, under the ring
 set residue_top [expr {$height - $margin - $ring_height - 1.0}]
-make_region residue [list [list [expr {$notch_x - $margin - 8.0}] $notch_y [expr {$notch_x - $margin}] $residue_top]] \
+make_region residue [list [list [expr {$notch_x - $margin - $residue_width}] $notch_y [expr {$notch_x - $margin}] $residue_top]] \
   {residue_* rsd*}
 
 # Put each lane's ingress pins on the west edge level with the lane's own pins, on the same layers
