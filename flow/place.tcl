@@ -152,6 +152,101 @@ proc join_regions {} {
     }
   }
 }
+
+# Return the group of the cell that drives a net, through buffers and inverters in no group
+proc driving_group {net} {
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver [lindex [net_driver $net] 0]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    if {[$driver getGroup] ne "NULL" || ![repeater $driver]} {
+      return [$driver getGroup]
+    }
+    set net [[repeater_input $driver] getNet]
+  }
+  return "NULL"
+}
+
+# Return the groups of the cells that a net drives, through buffers and inverters in no group
+proc load_groups {net depth} {
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst getGroup] eq "NULL" && [repeater $inst] && $depth < 20} {
+      set output [repeater_output $inst]
+      if {$output ne "NULL"} {
+        lappend groups {*}[load_groups $output [expr {$depth + 1}]]
+      }
+    } else {
+      lappend groups [$inst getGroup]
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    lappend groups "NULL"
+  }
+  return [lsort -unique $groups]
+}
+
+proc repeater {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]}]
+}
+
+proc repeater_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Give each buffer that timing-driven placement put on a net within one unit to that unit's region
+# Such a buffer is in no group, so it joined the region that it stood in, while the spread below carries its unit
+# into its own region. Bank 4's verdict table left 306 of them at the finalize region's west edge, 150 um west of
+# their table, and their nets made up 53,471 um of the top's 620,522 um of placed wire.
+# Each one moves to the middle of the pins that it connects, where global placement had its unit.
+set regrouped 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![repeater $inst] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    continue
+  }
+  set input [[repeater_input $inst] getNet]
+  set output [repeater_output $inst]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    continue
+  }
+  set group [driving_group $input]
+  if {$group eq "NULL" || [load_groups $output 0] ne [list $group]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [concat [$input getITerms] [$output getITerms]] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $group addInst $inst
+  incr regrouped
+}
+puts "place: $regrouped buffers of global placement joined their unit's region"
 join_regions
 
 # Spread each unit over its region, row by row, in the order global placement left it
