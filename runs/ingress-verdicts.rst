@@ -75,7 +75,74 @@ after legalization and rerouting       -172.4 ps           -65.5 ps
 
 After the legalization and rerouting that follow repair, the spread layout's TNS was -1,870.3 ps against -15,190.5 ps, and its hold at FF +2.5 ps. The wire stays about 40% above release 1.0's 483,625 um, and what adds it was not found in this session. Neither the verdict table's larger logic nor the new floorplan was tried alone.
 
+Buffers left behind their units
+-------------------------------
+
+The placed wire of release 1.0 and of the spread layout was compared net by net. Release 1.0 (commit b9d9ee5) was placed globally again in a build folder of its own, and a script outside the flow summed the half-perimeter length of every signal net of both ``global.odb`` databases by the unit of the cell that drives it. A net driven by a buffer that timing-driven global placement added (``place*``) was counted to the unit at the head of its buffer chain.
+
+=========================================  ============  ============  ============
+Half-perimeter wire at global placement    Release 1.0   c04d773       ab225bf
+=========================================  ============  ============  ============
+every signal net                           472,437 um    620,522 um    461,583 um
+nets of the five verdict tables' cells     99,320 um     148,491 um    113,580 um
+nets of buffers on the verdict tables      65,035 um     108,101 um    58,805 um
+bank 4's verdict table, both kinds         49,376 um     108,536 um    42,881 um
+nets of every buffer of global placement   142,967 um    207,197 um    117,050 um
+=========================================  ============  ============  ============
+
+Bank 4's 306 buffers stood at x 148 to 150 um, on the finalize region's west edge, 120 to 150 um west of the pins that they connect. ``place4705`` at (149, 42) drove 13 pins at x 268 to 300 um, and the buffers of the table's row reset stages stood beside it. Global placement runs with the regions lifted, and it had left the table west of its strip, where it added the buffers. A buffer of global placement belongs to no group, so the stage's first region pass put each one into the region that it stood in, and the spread then carried the table's own cells into bank 4's region without them. The same happened to every unit that global placement left outside its region, most of all to bank 4, the farthest. Release 1.0 had the fault too, on a smaller table.
+
+The stage now gives each buffer or inverter of global placement whose driver and loads all lie in one unit's group to that group, at the middle of the pins that it connects, before the region pass (commit ab225bf). 2,590 of the 2,864 buffers joined their unit, and the placed wire fell below release 1.0's. The flow's own reports, from the same power grid database:
+
+=====================================  ==================  ==================
+Figure (flow's own reports)            Spread over boxes   Buffers regrouped
+=====================================  ==================  ==================
+placement setup, ideal clocks          -35.3 ps            +11.0 ps
+placement TNS                          -37.9 ps            0
+cells / cell area after placement      57,436 / 7,976 um2  55,660 / 7,612 um2
+clock tree setup / hold at FF          -11.0 ps / -9.7 ps  +14.5 ps / 0.0 ps
+register insertion at SS, max / skew   347.3 ps / 44.5 ps  340.2 ps / 37.4 ps
+global routing wire                    679,873 um          590,926 um
+global routing setup, before repair    -84.8 ps            -11.0 ps
+global routing TNS, before repair      -4,466.8 ps         -24.7 ps
+after repair, legalization, rerouting  -65.5 ps            +2.0 ps
+hold at FF after repair                +2.5 ps             +3.1 ps
+=====================================  ==================  ==================
+
+The stages' own lines::
+
+    place: 2590 buffers of global placement joined their unit's region
+    place: setup worst slack 11.0 ps
+    [INFO GRT-0018] Total wirelength: 590926 um
+    route: after repair
+    slow: setup worst 2.0 ps, total 0.0 ps; hold worst 28.0 ps, total 0.0 ps
+    fast: setup worst 258.8 ps, total 0.0 ps; hold worst 3.1 ps, total 0.0 ps
+
+The rest of the extra wire lies in the banks. After detailed placement the top's nets measure 364,341 um against 312,221 um for release 1.0 placed again (+17%), and global routing needs 590,926 um against 483,625 um (+22%). The banks' own nets measure 133,501 um against 108,322 um, with 5,727 nets a bank against 4,893 from the verdict table's four more posting ports, and the buffers on the verdict tables' nets 55,945 um against 27,280 um (1,586 buffers against 988). Bank 4's buffers alone measure 16,171 um against 3,998 um, because its cells are shared between the strip and the band above its macros, where release 1.0 held them all in the strip.
+
+A floorplan with a 6 um residue strip instead of 8 um, which gives each west bank's strip 2 um more (west banks at 76.0% instead of 78.6%), was taken through global routing and its repair in a build folder of its own on top of the regrouping. It gave +22.9 ps at placement and +33.3 ps after the clock tree, but its register insertion reached 365.0 ps at SS, over the 350 ps limit, and global routing needed 601,168 um and gave +11.5 ps after repair (hold +5.8 ps at FF). A 4 um strip left the fold's band too small for its cells at 50% (15.12 um for 1,216 um2), and the floorplan stopped. The 8 um strip was kept.
+
+Detailed routing
+----------------
+
+The first detailed routing with the mend, of commit 908a0bb, was stopped in its fourth iteration after 37, 44 and 39 minutes, because that layout already missed setup by far more than the ECO can repair. Its counts were read then as a stall, but in every earlier top routing iteration 2 lowered the count little and iteration 3 most (runs/top-rebuild.rst, runs/top-routing.rst), so that run was stopped too early to tell.
+
+The layout of commit ab225bf was routed in detail from its repaired global routing, on 8 threads at a peak of 25.6 GB. Pin access took 23 minutes, and the first four iterations 28 to 38 minutes each:
+
+=========  =========  =========  =====================
+Iteration  908a0bb    ab225bf    release 1.0 (8ab4628)
+=========  =========  =========  =====================
+0          78,745     69,952     41,612
+1          43,296     36,802     15,179
+2          41,454     36,116     13,975
+3          stopped    14,199     1,790
+4          not run    8,989      300
+5          not run    6,455      83
+=========  =========  =========  =====================
+
+After iteration 3 the count fell by 28% to 37% an iteration, where release 1.0's fell eightfold in iteration 3 alone, and at 22 to 25 minutes an iteration the run could not end within the session. It was stopped in its seventh iteration, at 6,196 violations, and wrote no database. The report of iteration 5 holds 6,455 violations: end-of-line keep-out 3,017, shorts 1,506, metal spacing 777, end-of-line spacing 687 and cut spacing 372, on M2 (2,625), M3 (1,927) and M4 (1,104). Of them 6,119 (95%) lie between x 100 and 140 um, in the west banks' strips and on their macros' pin edges, 3,048 of them in bank 2 (1,485 between x 120 and 140 um and y 100 and 120 um), and about 300 in bank 3's strip. The west banks' strips hold their cells at 85% to 87% of their rows, against 72% to 76% in release 1.0, because the verdict table's four more posting ports and the buffers that now stay in the bank both land there. The far banks, where the violations of earlier routings lay, are at 39% of their regions and hold only those 300. The next layout must therefore lower the west banks' density, for example with the narrower residue strip above with its clock tree brought under 350 ps, or with a west bank moved to the south band.
+
 Not run
 -------
 
-Detailed routing of the top was stopped in its fourth iteration, because it was not converging and the layout already missed setup by far more than the ECO can repair. Its first three iterations took 37, 44 and 39 minutes and left 78,745, 43,296 and 41,454 violations (51,404 and 22,543 after the first two in runs/top-routing.rst). The top's ECO, sign-off, the project's scripts on the routed top, ``make handoff``, ``make check-views`` and the DRC window draws of the new layout were not run. The top's floorplan check on the placed database was not run either. CI runs it on the legalized global placement, where it passes all but ``routing/lane_m7``, but bank 1 stood at 85.3% after repair, over the check's 85%.
+No routed top with the mend exists. The top's ECO, sign-off, the project's scripts on the routed top, ``make handoff``, ``make check-views`` and the DRC window draws of the new layout were not run. The floorplan check ran on the placed database of commit ab225bf and passes every item but ``routing/lane_m7``, with the west banks at 79.7% to 80.6% of their regions with the macros (its band is 70% to 85%). The lane's sign-off was run again at ab225bf on the unchanged lane layout (SIGNOFF PASS, the same figures), and the scan shift passed on the routed lane and the placed top.
