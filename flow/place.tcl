@@ -153,6 +153,12 @@ proc join_regions {} {
   }
 }
 
+# Tell whether a cell is a buffer or an inverter, whose pins are A and Y
+proc repeater {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]}]
+}
+
 # Return the group of the cell that drives a net, through buffers and inverters in no group
 proc driving_group {net} {
   for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
@@ -163,7 +169,7 @@ proc driving_group {net} {
     if {[$driver getGroup] ne "NULL" || ![repeater $driver]} {
       return [$driver getGroup]
     }
-    set net [[repeater_input $driver] getNet]
+    set net [[$driver findITerm A] getNet]
   }
   return "NULL"
 }
@@ -177,7 +183,7 @@ proc load_groups {net depth} {
     }
     set inst [$iterm getInst]
     if {[$inst getGroup] eq "NULL" && [repeater $inst] && $depth < 20} {
-      set output [repeater_output $inst]
+      set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend groups {*}[load_groups $output [expr {$depth + 1}]]
       }
@@ -191,40 +197,18 @@ proc load_groups {net depth} {
   return [lsort -unique $groups]
 }
 
-proc repeater {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]}]
-}
-
-proc repeater_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-proc repeater_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
 # Give each buffer that timing-driven placement put on a net within one unit to that unit's region
 # Such a buffer is in no group, so it joined the region that it stood in, while the spread below carries its unit
-# into its own region. Bank 4's verdict table left 306 of them at the finalize region's west edge, 150 um west of
-# their table, and their nets made up 53,471 um of the top's 620,522 um of placed wire.
+# into its own region. Bank 4's verdict table left 306 of them at the finalize region's west edge, 120 to 150 um
+# west of their table, and their nets made up 53,471 um of the top's 620,522 um of placed wire.
 # Each one moves to the middle of the pins that it connects, where global placement had its unit.
 set regrouped 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || ![repeater $inst] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     continue
   }
-  set input [[repeater_input $inst] getNet]
-  set output [repeater_output $inst]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
   if {$input eq "NULL" || $output eq "NULL"} {
     continue
   }
