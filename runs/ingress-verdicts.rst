@@ -140,6 +140,13 @@ Iteration  908a0bb    ab225bf    release 1.0 (8ab4628)
 5          not run    6,455      83
 =========  =========  =========  =====================
 
+The router's own lines for the last two full iterations::
+
+    [INFO DRT-0195] Start 4th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 8989.
+    [INFO DRT-0195] Start 5th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 6455.
+
 After iteration 3 the count fell by 28% to 37% an iteration, where release 1.0's fell eightfold in iteration 3 alone, and at 22 to 25 minutes an iteration the run could not end within the session. It was stopped in its seventh iteration, at 6,196 violations, and wrote no database. The report of iteration 5 holds 6,455 violations: end-of-line keep-out 3,017, shorts 1,506, metal spacing 777, end-of-line spacing 687 and cut spacing 372, on M2 (2,625), M3 (1,927) and M4 (1,104). Of them 6,119 (95%) lie between x 100 and 140 um, in the west banks' strips and on their macros' pin edges, 3,048 of them in bank 2 (1,485 between x 120 and 140 um and y 100 and 120 um), and about 300 in bank 3's strip. The west banks' strips hold their cells at 85% to 87% of their rows, against 72% to 76% in release 1.0, because the verdict table's four more posting ports and the buffers that now stay in the bank both land there. The far banks, where the violations of earlier routings lay, are at 39% of their regions and hold only those 300. The next layout must therefore lower the west banks' density, for example with the narrower residue strip above with its clock tree brought under 350 ps, or with a west bank moved to the south band.
 
 Not run
