@@ -2,7 +2,7 @@
 
 # Gather the areas that size the floorplan
 set utilization 0.5
-set far_bank_utilization 0.5
+set far_bank_utilization 0.52
 set macro_halo 2.0
 set margin 1.08
 set lanes [lsort [lmap inst [instances_of crg_lane] {$inst getName}]]
@@ -40,18 +40,21 @@ set height 156.60
 
 # Give the west banks the width between the lane column and the residue registers' strip before the notch
 # The west banks stand 42 um tall beside the lanes. Their starting utilization must stay within the floorplan
-# check's band of 70% to 85%.
-set residue_width 8.0
+# check's band of 70% to 85%. The strip is 4 um wide, which holds the residue registers at about 17%. With
+# 8 um the controllers' strips held their cells at 85% to 87% of their rows, and detailed routing was left with
+# thousands of violations there. At 2 um pdngen could not repair the M2 rails of the strip (PDN-0179).
+set residue_width 4.0
 set south_start [expr {$height - $margin - $residue_width}]
 set west_bank_width [expr {$south_start - 1.0 - $margin - $lane_width - 1.0}]
 set west_bank_utilization [expr {$bank_area / $west_bank_width / $macro_height}]
 
 # Check that the south edge holds finalize and the far banks and that the fold fits above them
 # Finalize and the far banks share one height, chosen so that their widths fill the south edge up to the east
-# side, and the fold takes the band above them. A far bank is sized at 50%, below a west bank, because its
+# side, and the fold takes the band above them. A far bank is sized at 52%, below a west bank, because its
 # cells crowd into the strip between its macros, and every net from the rest of the core enters that strip from
 # the band above or over a macro. At 70% their cells moved 2 to 5 um on average in the last legalization, and at
-# 60% the strips were 75% full. The global routing overflow in them went only with shorter placed wires.
+# 60% the strips were 75% full. At 50% the fold's band was too small once the narrow residue strip moved the
+# south band's west end east. The global routing overflow in them went only with shorter placed wires.
 set south_height [expr {($finalize_area / $utilization + $far_banks * $bank_area / $far_bank_utilization) \
                         / (2 * $height - $margin - $south_start)}]
 set south_height [snap_up [expr {max($south_height, $macro_height + $macro_halo)}] 0.27]
