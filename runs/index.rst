@@ -125,19 +125,25 @@ rebuild, DRC draws, 51 of them  veena_crg  8ab4628  drc only          n/a       
 release 1.0, lane sign-off      crg_lane   b9d9ee5  sign-off          +23.3     0           +11.3      0         0         1,431
 release 1.0, top routed         veena_crg  b9d9ee5  route             -3.2      -3.2        +0.6       0         0 router  not read
 release 1.0, top sign-off       veena_crg  b9d9ee5  sign-off          +2.3      0           +7.3       0         0         7,369
-verdicts, lane place crash     crg_lane   ba27fe4  placement stop    n/a       n/a         n/a        n/a       n/a       not read
-verdicts, top floorplan stop   veena_crg  86b0d2d  floorplan stop    n/a       n/a         n/a        n/a       n/a       not read
-verdicts, lane sign-off        crg_lane   908a0bb  sign-off          +13.9     0           +9.1       0         0         1,495
-verdicts, top placement        veena_crg  908a0bb  placement         -81.2     -820.3      15.9       n/a       n/a       7,947
-verdicts, top clock tree       veena_crg  908a0bb  clock tree        -15.9     -56.0       1.2        n/a       n/a       not read
-verdicts, top global route     veena_crg  908a0bb  global route      -172.4    -15,190.5   0.4        0         n/a       not read
-verdicts, boxes shared, place  veena_crg  c04d773  placement         -35.3     -37.9       15.9       n/a       n/a       7,976
-verdicts, boxes shared, route  veena_crg  c04d773  global route      -65.5     -1,870.3    2.5        0         n/a       not read
-verdicts, buffers regrouped    veena_crg  ab225bf  placement         +11.0     0           17.1       n/a       n/a       7,612
-verdicts, regrouped, CTS       veena_crg  ab225bf  clock tree        +14.5     0           0.0        n/a       n/a       not read
-verdicts, regrouped, route     veena_crg  ab225bf  global route      +2.0      0           3.1        0         n/a       not read
-verdicts, regrouped, DRT       veena_crg  ab225bf  route, stopped    n/a       n/a         n/a        0         6,455     not read
-verdicts, residue strip 6 um   veena_crg  none     global route      +11.5     0           5.8        0         n/a       not read
+verdicts, lane place crash      crg_lane   ba27fe4  placement stop    n/a       n/a         n/a        n/a       n/a       not read
+verdicts, top floorplan stop    veena_crg  86b0d2d  floorplan stop    n/a       n/a         n/a        n/a       n/a       not read
+verdicts, lane sign-off         crg_lane   908a0bb  sign-off          +13.9     0           +9.1       0         0         1,495
+verdicts, top placement         veena_crg  908a0bb  placement         -81.2     -820.3      15.9       n/a       n/a       7,947
+verdicts, top clock tree        veena_crg  908a0bb  clock tree        -15.9     -56.0       1.2        n/a       n/a       not read
+verdicts, top global route      veena_crg  908a0bb  global route      -172.4    -15,190.5   0.4        0         n/a       not read
+verdicts, boxes shared, place   veena_crg  c04d773  placement         -35.3     -37.9       15.9       n/a       n/a       7,976
+verdicts, boxes shared, route   veena_crg  c04d773  global route      -65.5     -1,870.3    2.5        0         n/a       not read
+verdicts, buffers regrouped     veena_crg  ab225bf  placement         +11.0     0           17.1       n/a       n/a       7,612
+verdicts, regrouped, CTS        veena_crg  ab225bf  clock tree        +14.5     0           0.0        n/a       n/a       not read
+verdicts, regrouped, route      veena_crg  ab225bf  global route      +2.0      0           3.1        0         n/a       not read
+verdicts, regrouped, DRT        veena_crg  ab225bf  route, stopped    n/a       n/a         n/a        0         6,455     not read
+verdicts, residue strip 6 um    veena_crg  none     global route      +11.5     0           5.8        0         n/a       not read
+verdicts, residue strip 2 um    veena_crg  none     pdn stop          n/a       n/a         n/a        n/a       n/a       not read
+verdicts, residue strip 3 um    veena_crg  none     clock tree        +23.6     0           -3.1       n/a       n/a       not read
+verdicts, wide strips, place    veena_crg  606532a  placement         +28.3     0           34.5       n/a       n/a       7,640
+verdicts, wide strips, CTS      veena_crg  606532a  clock tree        +14.5     0           1.7        n/a       n/a       not read
+verdicts, wide strips, route    veena_crg  606532a  global route      +5.6      0           4.0        0         n/a       not read
+verdicts, wide strips, DRT      veena_crg  606532a  route, stopped    n/a       n/a         n/a        0         4,964     not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -163,6 +169,6 @@ Records:
 - runs/top-drc-windows.rst: the DRC window draws on the rebuilt top, the windows each reached and what was left unchecked.
 - runs/release-1.0.rst: release 1.0, built at commit b9d9ee5 in a new clone with an empty build folder by ``make signoff`` and ``make handoff``, its stage times, verdicts, release runs and figures, and its sameness with the rebuild.
 - runs/lane-supply-pads.rst: the lane's supply pads on its context macro pins cut to 72 nm, which cleared the top's M4.W.3 markers in the lanes, the rebuilt lane's sign-off and three DRC draws of the top.
-- runs/ingress-verdicts.rst: the mend that gives every ingress packet a verdict, the test that failed before it, the placement stage's crash and the outlines held at the RTL freeze, the lane's sign-off, the top's misses through global routing, and the buffers of global placement left behind their units.
+- runs/ingress-verdicts.rst: the mend that gives every ingress packet a verdict, the test that failed before it, the placement stage's crash and the outlines held at the RTL freeze, the lane's sign-off, the top's misses through global routing, the buffers of global placement left behind their units, the wider controller strips of the west banks and their detailed routing.
 
 runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's from the ingress verdicts build at commit 908a0bb (runs/ingress-verdicts.rst) and the top's from the rebuild of runs/top-rebuild.rst at commit 8ab4628. The record check compares later runs with them.

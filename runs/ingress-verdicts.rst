@@ -149,7 +149,75 @@ The router's own lines for the last two full iterations::
 
 After iteration 3 the count fell by 28% to 37% an iteration, where release 1.0's fell eightfold in iteration 3 alone, and at 22 to 25 minutes an iteration the run could not end within the session. It was stopped in its seventh iteration, at 6,196 violations, and wrote no database. The report of iteration 5 holds 6,455 violations: end-of-line keep-out 3,017, shorts 1,506, metal spacing 777, end-of-line spacing 687 and cut spacing 372, on M2 (2,625), M3 (1,927) and M4 (1,104). Of them 6,119 (95%) lie between x 100 and 140 um, in the west banks' strips and on their macros' pin edges, 3,048 of them in bank 2 (1,485 between x 120 and 140 um and y 100 and 120 um), and about 300 in bank 3's strip. The west banks' strips hold their cells at 85% to 87% of their rows, against 72% to 76% in release 1.0, because the verdict table's four more posting ports and the buffers that now stay in the bank both land there. The far banks, where the violations of earlier routings lay, are at 39% of their regions and hold only those 300. The next layout must therefore lower the west banks' density, for example with the narrower residue strip above with its clock tree brought under 350 ps, or with a west bank moved to the south band.
 
+Wider controller strips
+-----------------------
+
+The west banks' strips were measured by a script outside the flow, as the area of the cells whose centre lies in each strip over the area of its rows. On the placed database of commit ab225bf they held 87.5%, 89.1% and 86.1% (banks 0 to 2). The residue strip held its registers at 8% of its rows, so it was narrowed from 8 to 4 um, and the west banks take the 4 um that it gave up. Finalize and the far banks then start 4 um further east, and the far banks are sized at 52% instead of 50%, so that the south band still leaves the fold its height (commit 606532a). The floorplan stage's line::
+
+    floorplan: 12495 um2 of cells and macros, 12379 um2 of lanes, L of 313.20 x 156.60 um with a 61.29 um south band, 51.2% starting utilization, west banks at 73.5%
+
+Three other floorplans were tried in build folders of their own and not kept. Moving each bank macro 1 um nearer its outer neighbour, for 2 um more strip, left 138 pieces of the top's M8 straps over the 256x64 macros' west edges without a via, and the power grid stage stopped on PSM-0069. A 2 um residue strip with the far banks at 55% stopped pdngen on the strip's rails::
+
+    [WARNING PDN-0178] Remaining channel (152.5500, 76.9410) - (155.5200, 133.1190) on M2 for nets: VDD
+    [ERROR PDN-0179] Unable to repair all channels.
+
+A 3 um strip with the far banks at 54% (west banks at 72.4%) placed at +25.8 ps and built a tree with 343.9 ps of register insertion and 44.6 ps of skew at SS, but left hold at -3.1 ps at FF after the clock tree. Its global routing was stopped to leave the cores to the detailed routing below.
+
+The flow's own reports of commit 606532a against those of ab225bf, each from its own power grid database:
+
+=======================================  ========================  ========================
+Figure (flow's own reports)              ab225bf                   606532a
+=======================================  ========================  ========================
+controller strips, cells over rows       87.5%, 89.1%, 86.1%       74.9%, 77.7%, 73.9%
+floorplan check, west banks              79.7% to 80.6%            74.5% to 75.9%
+placement setup, ideal clocks            +11.0 ps                  +28.3 ps
+cells / cell area after placement        55,660 / 7,612 um2        55,984 / 7,640 um2
+clock tree setup / hold at FF            +14.5 ps / 0.0 ps         +14.5 ps / +1.7 ps
+register insertion at SS, max / skew     340.2 ps / 37.4 ps        349.9 ps / 35.6 ps
+largest macro clock pin error            14.1 ps                   8.3 ps
+global routing wire                      590,926 um                589,554 um
+global routing setup, before repair      -11.0 ps                  -12.3 ps
+after repair setup / hold at FF          +2.0 ps / +3.1 ps         +5.6 ps / +4.0 ps
+=======================================  ========================  ========================
+
+The balancing of the clock taps is set by the far east tap's clock gates in every run, and it moves by 10 to 20 ps with small changes of the floorplan. This tree's 349.9 ps stands within 0.1 ps of the limit on placed wires. The late stage after the ECO swaps the delay cell in front of any register over 350 ps for its SLVT twin.
+
+The top of commit 606532a was routed in detail from its repaired global routing, on 8 threads in the same build folder. Pin access took 10 minutes and each iteration 25 to 33 minutes:
+
+=========  =========  =========  =====================
+Iteration  ab225bf    606532a    release 1.0 (8ab4628)
+=========  =========  =========  =====================
+0          69,952     63,733     41,612
+1          36,802     32,102     15,179
+2          36,116     29,806     13,975
+3          14,199     11,010     1,790
+4          8,989      7,163      300
+5          6,455      4,964      83
+=========  =========  =========  =====================
+
+The router's own lines for the last two full iterations::
+
+    [INFO DRT-0195] Start 4th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 7163.
+    [INFO DRT-0195] Start 5th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 4964.
+
+The count fell by about a third an iteration after iteration 3, as at ab225bf, and the run was stopped early in iteration 6 so that its figures could be recorded within the session. It wrote no database. The report of iteration 5 holds 4,964 violations: end-of-line keep-out 2,251, shorts 1,242, metal spacing 586, end-of-line spacing 526 and cut spacing 249, on M2 (2,005), M3 (1,552) and M4 (872). Of them 3,979 (80%) lie in the west banks' strips, 1,881 in bank 1's, 1,829 in bank 2's and 269 in bank 0's, and 985 in bank 3 around x 200 to 220 um and y 45 to 60 um, at the west end of the band above its macros. In the west strips they lie between x 118 and 134 um, inside the strip (x 109.63 to 137.59 um) and clear of both macros' pin edges, most of them in y 55 to 80 um (bank 1) and 105 to 125 um (bank 2).
+
+The strips now match release 1.0 (placed again, commit b9d9ee5) in each measure that was taken, so cell density alone does not explain the violations:
+
+=========================================  ======================  ======================
+West strips, placed database               Release 1.0             606532a
+=========================================  ======================  ======================
+cells over rows, banks 0, 1, 2             77.3%, 78.3%, 74.4%     74.9%, 77.7%, 73.9%
+signal pins per um2 of rows                20.8, 21.1, 20.1        21.3, 21.9, 21.2
+5 um bins at 90% or more of their rows     55 of 134               46 of 149
+=========================================  ======================  ======================
+
+What differs is the wiring that the verdict tables need. Each of a table's 256 slots takes a row line and a column line from every posting port, so the table's decode lines doubled from release 1.0 with the four more ports, while its cells grew by less. That cause was reasoned from the RTL and the report's positions and has not been tested. A floorplan or placement that lowers the strips' wire demand further, or a table whose decode lines do not all cross the whole table, would be the next step.
+
+
 Not run
 -------
 
-No routed top with the mend exists. The top's ECO, sign-off, the project's scripts on the routed top, ``make handoff``, ``make check-views`` and the DRC window draws of the new layout were not run. The floorplan check ran on the placed database of commit ab225bf and passes every item but ``routing/lane_m7``, with the west banks at 79.7% to 80.6% of their regions with the macros (its band is 70% to 85%). The lane's sign-off was run again at ab225bf on the unchanged lane layout (SIGNOFF PASS, the same figures), and the scan shift passed on the routed lane and the placed top.
+No routed top with the mend exists. The top's ECO, sign-off, the project's scripts on the routed top, ``make handoff``, ``make check-views`` and the DRC window draws of the new layout were not run. The floorplan check ran on the placed database of commit 606532a and passes every item but ``routing/lane_m7``, with the west banks at 74.5% to 75.9% of their regions with the macros and the far banks at 53.6% and 53.7%, and CI's check of its legalized global placement gave the same verdicts. The lane's sign-off was run again at 606532a on the unchanged lane layout (SIGNOFF PASS, the same figures), the scan shift passed on the routed lane and the placed top, and the four-state simulation passed. In that build folder a ``make scan-shift`` with ``THREADS=2`` started the stages again, because the stamps hash the thread count, and was stopped. The lane's stage files were copied back from the build folder of ab225bf, which holds the same lane, and the top's floorplan, power grid, global placement and placement were run again at four threads. The placement's DEF came out the same as before, byte for byte, and its database differed in some bytes, so the database of the first run was kept under the clock tree and routing. The scan shift was then run at four threads.
