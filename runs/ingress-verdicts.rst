@@ -163,10 +163,10 @@ Three other floorplans were tried in build folders of their own and not kept. Mo
 
 A 3 um strip with the far banks at 54% (west banks at 72.4%) placed at +25.8 ps and built a tree with 343.9 ps of register insertion and 44.6 ps of skew at SS, but left hold at -3.1 ps at FF after the clock tree. Its global routing was stopped to leave the cores to the detailed routing below.
 
-The flow's own reports of commit 606532a against those of ab225bf, each from its own power grid database:
+The flow's own reports of commit 606532a against those of ab225bf, each from its own power grid database, with the strips' density from the script above:
 
 =======================================  ========================  ========================
-Figure (flow's own reports)              ab225bf                   606532a
+Figure                                   ab225bf                   606532a
 =======================================  ========================  ========================
 controller strips, cells over rows       87.5%, 89.1%, 86.1%       74.9%, 77.7%, 73.9%
 floorplan check, west banks              79.7% to 80.6%            74.5% to 75.9%
