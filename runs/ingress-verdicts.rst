@@ -215,8 +215,7 @@ signal pins per um2 of rows                20.8, 21.1, 20.1        21.3, 21.9, 2
 half-perimeter over the strip, per um2     30.0, 38.1, 33.2 um     33.8, 44.5, 36.0 um
 =========================================  ======================  ======================
 
-What differs is the wiring that the verdict tables need. The half-perimeter of every signal net, clipped to each strip, is 8% to 17% above release 1.0's over the same area, highest in bank 1 in both, and it counts a net of many loads, such as a decode line, at its bounding box only. Each of a table's 256 slots takes a row line and a column line from every posting port, so the table's decode lines doubled from release 1.0 with the four more ports, while its cells grew by less. That cause was reasoned from the RTL and the report's positions and has not been tested. A floorplan or placement that lowers the strips' wire demand further, or a table whose decode lines do not all cross the whole table, would be the next step.
-
+What differs is the wiring that the verdict tables need. The half-perimeter of every signal net, clipped to each strip, is 8% to 17% above release 1.0's over the same area, highest in bank 1 in both, and it counts a net of many loads, such as a decode line, at its bounding box only. Each of a table's 256 slots takes a row line and a column line from every posting port, so the table's decode lines doubled from release 1.0 with the four more ports. That cause was reasoned from the RTL and the report's positions and has not been tested. A floorplan or placement that lowers the strips' wire demand further, or a table whose decode lines do not all cross the whole table, would be the next step.
 
 Not run
 -------
