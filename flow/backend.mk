@@ -1,7 +1,9 @@
 # Clock tree, routing, final layout and hand-off views
 
-ROUTE_THREADS ?= 8
-export ROUTE_THREADS
+# Detailed routing threads of each level
+# The top's router gets most of the machine, because each of its first iterations takes half an hour or more.
+crg_lane_ROUTE_THREADS := 8
+veena_crg_ROUTE_THREADS := 12
 
 backend_tcl = flow/corners.tcl flow/clock_plan.tcl flow/legalize.tcl
 
@@ -40,10 +42,10 @@ build/%/cts.odb: build/%/cts.stamp
 # Routing
 build/%/route.stamp: build/%/cts.odb flow/route.tcl flow/%/backend.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \
     $$(call routed_views,$$*) FORCE
-	$(call stamp,$(THREADS) $(ROUTE_THREADS) $(ALLOW_SLVT))
+	$(call stamp,$(THREADS) $($*_ROUTE_THREADS) $(ALLOW_SLVT))
 
 build/%/route.odb: build/%/route.stamp
-	$(call run,$(call openroad,route),route)
+	$(call run,env ROUTE_THREADS=$($*_ROUTE_THREADS) $(call openroad,route),route)
 
 # Clock trim
 build/%/trim.stamp: build/%/route.odb flow/clock_trim.tcl flow/%/clock.tcl $(backend_tcl) $$(call flow_sdc,$$*) \
@@ -56,11 +58,11 @@ build/%/trim.odb: build/%/trim.stamp
 # Timing ECO
 build/%/eco.stamp: build/%/route.odb build/%/trim.odb flow/eco.tcl flow/route_access.tcl flow/%/clock.tcl flow/%/backend.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \
     $$(call routed_views,$$*) FORCE
-	$(call stamp,$(THREADS) $(ROUTE_THREADS) $(ALLOW_SLVT) $($*_ECO))
+	$(call stamp,$(THREADS) $($*_ROUTE_THREADS) $(ALLOW_SLVT) $($*_ECO))
 
 build/%/eco.odb: build/%/eco.stamp
-	$(call run,env TIMING_ECO=$($*_ECO) ECO_PASS=1 $(call openroad,eco),eco)
-	$(if $(filter 1,$($*_ECO)),$(call run,env TIMING_ECO=1 ECO_PASS=2 $(call openroad,eco),eco_pass2))
+	$(call run,env TIMING_ECO=$($*_ECO) ECO_PASS=1 ROUTE_THREADS=$($*_ROUTE_THREADS) $(call openroad,eco),eco)
+	$(if $(filter 1,$($*_ECO)),$(call run,env TIMING_ECO=1 ECO_PASS=2 ROUTE_THREADS=$($*_ROUTE_THREADS) $(call openroad,eco),eco_pass2))
 
 # Late registers
 build/%/late.stamp: build/%/eco.odb flow/clock_late.tcl $(backend_tcl) $$(call flow_sdc,$$*) $$(call macro_views,$$*) \

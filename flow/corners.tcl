@@ -58,7 +58,8 @@ proc protect_block_inputs {} {
 
 # Route signals up to the level's top layer and the clock tree from the plan's layer
 # Power owns M8 and M9, and the lane leaves M7 to the top. The router keeps only the clock nets that drive no
-# register to the clock's layers, so the leaves route like signals.
+# register to the clock's layers, so the leaves route like signals. A level's back-end settings can take more
+# of a layer's capacity away from global routing than the default quarter.
 proc set_level_routing_layers {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -66,6 +67,11 @@ proc set_level_routing_layers {} {
   set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
   set_routing_layers -signal M2-$top_layer -clock [lindex $clock_layers 0]-$top_layer
   set_global_routing_layer_adjustment M2-$top_layer 0.25
+  if {[info exists ::route_layer_adjustment]} {
+    foreach {layer adjustment} $::route_layer_adjustment {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
 }
 
 # Set wire parasitics from the kit's correlation

@@ -13,8 +13,8 @@ read_sdc constraints/$design.flow.sdc
 set_wire_parasitics
 set_dont_use $dont_use_cells
 
-set_level_routing_layers
 source flow/$design/backend.tcl
+set_level_routing_layers
 
 # Route globally and stop on overflow
 pin_access
@@ -53,9 +53,18 @@ if {[check_antennas -report_file $reports/antenna_global.rpt]} {
 }
 
 # Route in detail on its own thread count
+# The router writes the database after each iteration (drt_iterN.odb) into the folder that it runs in, so the
+# stage runs it in a folder of its own. A run that is stopped then leaves its last whole iteration to look at.
 set_thread_count $::env(ROUTE_THREADS)
 set iterations [expr {[llength $route_iterations] ? [list -droute_end_iter $route_iterations] : {}}]
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$iterations
+set drc_report [file normalize $reports/route_drc.rpt]
+set flow_dir [pwd]
+file mkdir $out_dir/route_iterations
+cd $out_dir/route_iterations
+set_debug_level DRT snapshot 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$iterations
+set_debug_level DRT snapshot 0
+cd $flow_dir
 set_thread_count $::env(THREADS)
 check_antennas -report_file $reports/antenna.rpt
 

@@ -22,6 +22,13 @@ set macro_pin_clearance 0
 # The top's M9 straps are anchored at the lanes' pins, and the denser grid has not been tried at this level.
 set dense_grid 0
 
+# Keep global routing off M2 and M3
+# With the default quarter off every layer, global routing of the placed top filled the west banks' strips to 38%
+# of their M2 tracks and 56% of their M3 tracks and left M6 and M7 there under 10%, and detailed routing had left
+# most of its violations in those strips on M2 and M3. With these figures the strips' guides on M2 fell by 40% and
+# on M3 by 26%, for 3.6% more wire and no overflow.
+set route_layer_adjustment {M2 0.6 M3 0.5 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
+
 # End detailed routing after 20 iterations at most
 # With the far banks' verdict tables spread in global-placement order the router came down to 67 violations in
 # five iterations, the last ones taking a few minutes each. The cap keeps a run from going on for hours if a
