@@ -137,6 +137,11 @@ foreach inst $changed {
     }
   }
 }
+# Find the access points of the new placement first
+# The router picks a cell's access points by its neighbours in the row, so a cell beside a moved one can lose
+# the points that the route stage stored, and a wire kept on such a pin stops the router (DRT-1231). With the
+# stored points, the first pass of the mended top stopped on the scan enable of a bank 0 verdict register.
+pin_access
 source flow/route_access.tcl
 foreach net [nets_off_access] {
   if {![dict exists $reroute $net]} {
