@@ -124,6 +124,14 @@ if {![file exists $report_path]} {
     error "unread finding: $text"
   }
   set listed [lsearch -all -inline -not -exact [split [string map {", " \n} $names] \n] "..."]
+
+  # Split off the count of ports that the finding does not name ("and 1129 more")
+  if {[llength $listed] && [regexp {^(.+) and (\d+) more$} [lindex $listed end] -> last more]} {
+    lset listed end $last
+    if {[llength $listed] + $more != $count} {
+      error "the finding names [llength $listed] ports and $more more, against its count of $count"
+    }
+  }
   if {($status eq "pass") != ($count == 0) || $status ni {pass fail}} {
     error "port_buffers is $status with $count ports"
   }
