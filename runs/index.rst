@@ -152,6 +152,13 @@ verdicts, taller banks, place   veena_crg  328f44b  placement         +19.7     
 verdicts, taller banks, CTS     veena_crg  328f44b  clock tree        +22.3     0           5.5        n/a       n/a       not read
 verdicts, taller banks, route   veena_crg  328f44b  global route      -26.7     -151.1      5.4        0         n/a       not read
 verdicts, taller banks, DRT     veena_crg  328f44b  route, stopped    n/a       n/a         n/a        0         18,915    not read
+verdicts, M2 and M3 off, place  veena_crg  199721d  placement         +19.7     0           31.7       n/a       n/a       7,646
+verdicts, M2 and M3 off, CTS    veena_crg  199721d  clock tree        +22.3     0           5.5        n/a       n/a       not read
+verdicts, M2 and M3 off, route  veena_crg  199721d  global route      -51.9     -430.1      -17.0      0         n/a       not read
+verdicts, M2 and M3 off, DRT    veena_crg  199721d  route             -82.7     -713.2      -27.0      0         0 router  not read
+verdicts, ECO with pin access   veena_crg  72f71dc  ECO, GDS          -9.9      -9.9        0.0        0         0 router  not read
+verdicts, lane sign-off again   crg_lane   72f71dc  sign-off          +13.9     0           +9.1       0         0         1,495
+verdicts, top sign-off          veena_crg  72f71dc  sign-off          -9.2      -9.2        +0.04      0         0         8,026
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -177,6 +184,6 @@ Records:
 - runs/top-drc-windows.rst: the DRC window draws on the rebuilt top, the windows each reached and what was left unchecked.
 - runs/release-1.0.rst: release 1.0, built at commit b9d9ee5 in a new clone with an empty build folder by ``make signoff`` and ``make handoff``, its stage times, verdicts, release runs and figures, and its sameness with the rebuild.
 - runs/lane-supply-pads.rst: the lane's supply pads on its context macro pins cut to 72 nm, which cleared the top's M4.W.3 markers in the lanes, the rebuilt lane's sign-off and three DRC draws of the top.
-- runs/ingress-verdicts.rst: the mend that gives every ingress packet a verdict, the test that failed before it, the placement stage's crash and the outlines held at the RTL freeze, the lane's sign-off, the top's misses through global routing, the buffers of global placement left behind their units, the wider controller strips of the west banks and their detailed routing, the even rows in the strips and the taller west banks.
+- runs/ingress-verdicts.rst: the mend that gives every ingress packet a verdict, the test that failed before it, the placement stage's crash and the outlines held at the RTL freeze, the lane's sign-off, the top's misses through global routing, the buffers of global placement left behind their units, the wider controller strips of the west banks and their detailed routing, the even rows in the strips, the taller west banks, global routing kept off M2 and M3, which let the top route clean, the ECO's router stop and its pin access, and the routed top's sign-off and scripts.
 
-runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's from the ingress verdicts build at commit 908a0bb (runs/ingress-verdicts.rst) and the top's from the rebuild of runs/top-rebuild.rst at commit 8ab4628. The record check compares later runs with them.
+runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: both levels' from the ingress verdicts build at commit 72f71dc (runs/ingress-verdicts.rst), where the lane's figures equal those of 908a0bb. The record check compares later runs with them.

@@ -289,9 +289,136 @@ Repair on global routing left setup at -26.7 ps (TNS -151.1 ps). A timing report
 
 The taller banks took 4% and 11% off the first two iterations against the even rows alone, and 20%, 36% and 37% off the first three against 606532a, but the counts stay 23%, 35% and 35% above release 1.0's (41,612, 15,179 and 13,975), and each iteration took 36 to 45 minutes. At that pace the route stage's 20 iterations would take about 15 hours, so the layout was judged on its first iterations. The run was stopped in iteration 3, and it wrote no database.
 
+Global routing off M2 and M3
+----------------------------
+
+The build below ran in a new build folder on a new machine, from synthesis of both levels, at commit 199721d. The lane came out with the same timing, clock and macro pin figures as before and the same routed picture, byte for byte, and the top's placement and clock tree gave the figures of 328f44b.
+
+A global routing of the placed top, run in a session of its own with the route stage's layers, showed why the west banks' strips crowd. With the default quarter taken off every layer, the router filled the strips to about 38% of their M2 tracks and 56% of their M3 tracks, and left M6 and M7 there at 8% and 5%. Over the whole die M7 carried 3.8% of its capacity. The route stage now takes more of M2 and M3 away from global routing on the top only (``route_layer_adjustment`` in flow/veena_crg/backend.tcl), so that the guides move up and leave the lower layers to the pins. The guide lengths over bank 1's strip (x 109.6 to 137.6 um, y 48.1 to 90.1 um), from the same placed database:
+
+=======================================  ============  ============  ============
+Adjustment, M2 / M3 / M4 / M5 to M7      0.25 (all)    0.5 / 0.4 /   0.6 / 0.5 /
+                                                       0.25 / 0.2    0.3 / 0.15
+=======================================  ============  ============  ============
+M2 guides over the strip                 12,759 um     9,503 um      7,614 um
+M3 guides over the strip                 19,677 um     15,923 um     14,094 um
+M6 and M7 guides over the strip          7,270 um      11,060 um     12,311 um
+whole die wire                           607,901 um    614,330 um    629,535 um
+overflow                                 0             0             0
+=======================================  ============  ============  ============
+
+The other two west strips moved the same way. The last column went into the flow (commit 199721d), and the top's detailed routing got 12 threads of its own (the lane keeps 8). The route stage also runs the router with its snapshot on, which writes the database after each iteration, and writes a DRC report after each iteration.
+
+The top was then routed from its clock tree database:
+
+=======================================  ========================  ========================
+Figure                                   328f44b                   199721d
+=======================================  ========================  ========================
+global routing wire                      612,641 um                633,755 um
+global routing setup, before repair      -27.7 ps                  -47.1 ps
+after repair setup / hold at FF          -26.7 ps / +5.4 ps        -51.9 ps / -17.0 ps
+detailed routing, iteration 0            51,208 (42 min)           33,425 (8 min)
+detailed routing, iteration 1            20,445 (45 min)           10,447 (10 min)
+detailed routing, iteration 2            18,915 (36 min)           9,554 (8 min)
+detailed routing, iteration 3            stopped                   839 (5 min)
+=======================================  ========================  ========================
+
+The router's own lines::
+
+    [INFO DRT-0199]   Number of violations = 33425.
+    [INFO DRT-0199]   Number of violations = 10447.
+    [INFO DRT-0199]   Number of violations = 9554.
+    [INFO DRT-0199]   Number of violations = 839.
+    [INFO DRT-0199]   Number of violations = 94.
+    [INFO DRT-0195] Start 5th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 21.
+    ...
+    [INFO DRT-0195] Start 9th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 06:15:52, elapsed time = 00:37:49, memory = 24549.60 (MB), peak = 27732.92 (MB)
+
+Detailed routing ended clean in ten iterations and 38 minutes, after 4 minutes of pin access, against release 1.0's 41,612, 15,179, 13,975, 1,790, 300 and 83 in its first six. The whole route stage took 54 minutes at a peak of 28.4 GB. The iterations took a fifth of the time of 328f44b's, on half again as many threads. Because the thread count and the adjustment changed together, the share of each in the speed was not measured.
+
+Repair on global routing met setup (+11.1 ps) and hold (+1.9 ps, short of its 8 ps margin), but the legalization and incremental global routing after it moved cells up to 19.4 um and left -51.9 ps and -17.0 ps. The worst path runs from ``u_reduced_input.beat_enable[11]_reg``, an ``SDFHx1`` whose output drives 16.5 fF with a slew of 263 ps, into ``u_fold.stage1_crc[28]_reg``. On the extracted wires the stage read::
+
+    slow: setup worst -82.7 ps, total -713.2 ps; hold worst 6.9 ps, total 0.0 ps
+    fast: setup worst 244.2 ps, total 0.0 ps; hold worst -27.0 ps, total -3062.1 ps
+    slow: 7004 registers, insertion min 289.9 mean 339.2 max 395.3, skew 105.4
+    fast: 7004 registers, insertion min 170.8 mean 208.5 max 256.7, skew 85.9
+    largest macro pin error 32.5 ps
+
+The register arrivals rose from the clock tree stage's estimate (max 349.5 ps) in the far leg only. Timed on the routed database, bank 3's registers average 364.2 ps (the clock tree stage's figure about 328 ps), bank 4's 358.5 ps, the fold's 362.5 ps and the reduced input's 352.7 ps, and 1,825 registers stand over 350 ps, all in those four units but 32 of bank 0. On the clock path to ``g_bank[3].u_bank.u_verdicts.g_row[4].row_bad[8]_reg``, the step from the trunk's buffer to the output of the clock gate tap's buffer, which drives 14 gates, took 95.0 ps against 61.7 ps in a timing of the clock tree's database with the stage's wire estimates, and the gate's output 74.8 ps against 56.1 ps, each with 17% to 33% more load than estimated. Global routings of the clock tree's database with the parasitics of global routing give the same trend:
+
+=====================================  ======================  ==========  ===========
+Adjustment on M2, M3, M4, M5, M6, M7   Insertion max at SS     Skew at SS  Setup at SS
+=====================================  ======================  ==========  ===========
+0.25 on every layer                    357.4 ps                58.2 ps     -38.1 ps
+0.6, 0.5, 0.3, 0.15, 0.15, 0.15        367.7 ps                68.3 ps     -38.2 ps
+0.6, 0.5, 0.3, 0.25, 0.25, 0.25        461.9 ps                165.9 ps    -289.9 ps
+0.6, 0.5, 0.3, 0.15, 0.25, 0.25        420.5 ps                123.0 ps    -264.5 ps
+=====================================  ======================  ==========  ===========
+
+The clock's upper tree routes on M6 and M7 only. Taking less off those layers lets the signals share them with the clock nets, and taking more leaves too little room above M4 and lengthens every wire, the clock's with them. Even the default gives 357.4 ps on global routing, so the far leg's lateness lies in the clock tree's estimate of those legs as much as in the adjustment. These runs are estimates on global routing and were not routed in detail.
+
+The ECO's router stop
+---------------------
+
+The trim moved the delay cells in front of eleven macro and lane clock pins. The ECO's first pass then changed 1,212 cells, among them 1,074 hold buffers for 663 endpoints, 100 slew buffers and 29 resized cells, and stopped in the first iteration of its detailed routing::
+
+    [ERROR DRT-1231] Pin g_bank\[0\].u_bank.u_verdicts.g_row\[7\].row_bad\[6\]_reg/SE does not have access point
+
+The pass had not moved that register. ``flow/route_access.tcl`` tests the routed wires against the access points that the route stage stored, but the router chooses a cell's points with its neighbours in the row, so the points change beside moved cells. The ECO now runs pin access on its own placement before that test (commit 72f71dc). It then found 3,073 nets touching a pin outside the workers of its access points, against 1,978 with the stored points, and routed them with the changed cells' 2,373 nets. That reading of the cause rests on the router's behaviour and the larger count. The pin's own access points were not listed.
+
+The routed top
+--------------
+
+The ECO's detailed routing came down from 19,842 violations to none in eight iterations and 23 minutes. Its report, with the constraints read again after extraction::
+
+    eco: pass 1, 0 routing violations
+    slow: setup worst -10.4 ps, total -10.4 ps; hold worst 29.4 ps, total 0.0 ps
+    fast: setup worst 258.5 ps, total 0.0 ps; hold worst 2.6 ps, total 0.0 ps
+    slow: 7004 registers, insertion min 290.0 mean 339.4 max 395.1, skew 105.1
+    largest macro pin error 17.8 ps
+
+Hold met after the first pass, so the second did not run. The late stage swapped the delay cells in front of two taps for their SLVT twins, and the final stage wrote the GDS. The lane's sign-off ran again on this build with ``--record`` and passed (SIGNOFF PASS, 28 checks, the same figures). The top's sign-off, ``signoff run signoff/veena_crg.toml -j 10 --record``, ended::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.009172 ns (at least 0), rs_bytes[4] to u_reduced_input.beat_enable[29]_reg/D; 1 of 16025 endpoints miss
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 62.888 ps (at most 60), g_bank[2].u_bank.u_verdicts.g_row[2].row_reset_n_reg/CLK; 3 of 7126 pins over
+    SIGNOFF FAIL veena_crg (not signed off): 26 passed; failed: slack, clocks; open: electrical
+
+DRC, LVS, static IR drop, equivalence, the gate-level benches and the mutants passed, and ``electrical`` is open only on the ``port_buffers`` row. The setup miss lies on an input of the reduced stream whose path carries two of the ECO's hold buffers (69 ps), because the reduced stream's inputs needed hold at FF against the far leg's late registers. The clock slew misses lie on the leaf net of bank 2's row 2 reset registers, which no stage after the clock tree repairs.
+
+The project's scripts on the routed top:
+
+======================  ====================================================================  ======
+Script                  Result                                                                Verdict
+======================  ====================================================================  ======
+flat timing             func setup -12.6 ps at SS (the same path), hold 0.0 ps at FF;         fail
+                        shift setup +758.5 ps, hold +7.1 ps at FF
+clock arrivals          every macro and lane clock pin within 19.6 ps of plan; registers      fail
+                        395.1 ps max, skew 105.1 ps at SS (85.7 ps at FF); hold buffers
+                        2.79% of the top's cell area, 3.53% of the block's
+port buffers            the finding names 1,134 ports, all inputs into the lanes only         pass
+scan shift              2 lane chains and 16 top chains (10,726 flops) of the routed          pass
+                        netlists
+four-state              no control output unknown after reset                                 pass
+floorplan check         26 of 27 on the placed database, ``routing/lane_m7`` fails at 9.61%   open
+======================  ====================================================================  ======
+
+With the three misses listed in ``signoff/pending``, ``make signoff THREADS=4 SIGNOFF_JOBS=10`` found every stage up to date, ran both sign-offs and the scripts again in 22 minutes, and ended::
+
+    signoff: crg_lane: SIGNOFF PASS; veena_crg: SIGNOFF OPEN;
+    signoff: not signed off:clock-arrivals flat-timing veena_crg
+
+The lane's run passed 29 checks, the record check among them, and the top's 27, with slack, clocks and electrical open.
+
+The port buffer script failed at first, because the sign-off command now ends its finding's list with "and 1129 more". It reads that count now (commit d5581be), and fails when the named ports and the count do not add up, as it did on a copy of the report with one port fewer.
+
 Not run
 -------
 
-No routed top with the mend exists. The top's ECO, sign-off, the project's scripts on the routed top, ``make handoff``, ``make check-views`` and the DRC window draws of the new layout were not run. The floorplan check ran on the placed database of commit 328f44b and passes every item but ``routing/lane_m7``, with the west banks at 65.9% to 66.8% of their footprints with the macros and the far banks at 53.9% and 53.4%, and CI's check of its legalized global placement gave the same verdicts, with the west banks at 67.0% to 67.7%. The lane's layout is unchanged since 606532a, where its sign-off was run again (SIGNOFF PASS, the same figures), and its placement came out byte-identical with the even rows, so it was not signed off again. The scan shift passed on the routed lane (2 chains) and on the placed top of 328f44b (16 chains, 10,726 flops). The four-state simulation was last run at 606532a, and the RTL has not changed since. The two trial layouts were built in build folders of their own from the synthesized netlists of 606532a, which the commits since leave unchanged, and their stages were run by ``make`` with the same thread counts, but for the first placement with the even rows, which was run by hand from the same command and its stamp written afterwards. The router's reports of single iterations were not written for the two new runs, because the route stage writes one every five iterations, so their violations were not located.
+Only sign-off's default DRC draw ran on the routed top (103 of its 512 windows), and no other draw. ``make handoff`` wrote every view but the clock arrival report and failed, because ``make clock-arrivals`` fails on the register insertion and skew. The global routings of the clock tree's database with other layer adjustments were timed on global routing only, and none of them was routed in detail. The share of the top router's speed-up that comes from its 12 threads, rather than from the adjustment, was not measured. The access points of the pin on which the ECO stopped were not listed. The four-state simulation ran on the RTL, which has not changed since ba27fe4. The stages ran under ``make`` at the commits named, the route stage at 199721d and the ECO and the stages after it at 72f71dc, and the sign-off runs and the project's scripts at 72f71dc and d5581be, which changes the port buffer script only.
 
 In the build folder of 606532a a ``make scan-shift`` with ``THREADS=2`` started the stages again, because the stamps hash the thread count, and was stopped. The lane's stage files were copied back from the build folder of ab225bf, which holds the same lane, and the top's floorplan, power grid, global placement and placement were run again at four threads. The placement's DEF came out the same as before, byte for byte, and its database differed in some bytes, so the database of the first run was kept under the clock tree and routing. The scan shift was then run at four threads.
