@@ -1,7 +1,7 @@
 # Clock tree, routing, final layout and hand-off views
 
 # Detailed routing threads of each level
-# The top's router gets most of the machine, because each of its first iterations takes half an hour or more.
+# The top's router gets most of the machine, because its detailed routing is the longest step of the flow.
 crg_lane_ROUTE_THREADS := 8
 veena_crg_ROUTE_THREADS := 12
 

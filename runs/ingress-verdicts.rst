@@ -388,7 +388,7 @@ Hold met after the first pass, so the second did not run. The late stage swapped
             fail slew/func/TT: 62.888 ps (at most 60), g_bank[2].u_bank.u_verdicts.g_row[2].row_reset_n_reg/CLK; 3 of 7126 pins over
     SIGNOFF FAIL veena_crg (not signed off): 26 passed; failed: slack, clocks; open: electrical
 
-DRC, LVS, static IR drop, equivalence, the gate-level benches and the mutants passed, and ``electrical`` is open only on the ``port_buffers`` row. The setup miss lies on an input of the reduced stream whose path carries two of the ECO's hold buffers (69 ps), because the reduced stream's inputs needed hold at FF against the far leg's late registers. The clock slew misses lie on the leaf net of bank 2's row 2 reset registers, which no stage after the clock tree repairs.
+DRC, LVS, static IR drop, equivalence, the gate-level benches and the mutants passed, and ``electrical`` is open only on the ``port_buffers`` row. The setup miss lies on an input of the reduced stream whose path carries two of the ECO's hold buffers (69 ps), because the reduced stream's inputs needed hold at FF against the far leg's late registers. The clock slew misses lie on the leaf net ``clknet_leaf_2_clk_tap3``, a ``BUFx8`` with 30 loads whose output slew is 43.6 ps at SS, while the wire to bank 2's row 2 reset register adds 14.9 ps and brings its pin to 63.5 ps. The register stands far from the rest of its leaf's registers, and no stage after the clock tree splits or repairs a leaf net.
 
 The project's scripts on the routed top:
 
