@@ -44,11 +44,13 @@ source flow/$design/backend.tcl
 report_corner_slack $reports/eco_before_timing_$pass.txt
 puts "eco: pass $pass, before\n[exec cat $reports/eco_before_timing_$pass.txt]"
 
-# Run the second pass only while hold misses at the fast corner
+# Run the second pass only while hold misses at the fast corner or setup at the slow one
 # After one pass a scan path that had met the margin missed by 3.1 ps, once the buffers around it were legalized
-# and routed.
-if {$pass > 1 && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0} {
-  puts "eco: hold meets after the first pass"
+# and routed. On the mended top the first pass left setup at -10.4 ps on a reduced stream input that carries two
+# of its hold buffers, and the second pass's repair on the extracted wires met it.
+if {$pass > 1 && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0
+    && [sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
+  puts "eco: hold and setup meet after the first pass"
   exit
 }
 
