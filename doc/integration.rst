@@ -3,7 +3,7 @@ Veena-CRG integration notes
 
 Veena-CRG regenerates the invariant CRC of one reduction slice, and you place it sixteen times, once for each slice. Each copy has 1,280 output slots and contains 14 SRAM macros, a 64x64 register file in each of its four ingress lanes and five 256x34 and five 256x64 macros in its slot store. Its outline is an L, a box of 313.20 x 156.60 um whose north-east quarter (x 156.60 to 313.20, y 78.30 to 156.60) is notched for the reduction unit's operand buffer, so the block covers 36,785 um\ :sup:`2` (Veena-CRG specification, sections Floorplan and RTL freeze).
 
-The block is not signed off. The figures in these notes come from the build of both levels at commit 72f71dc, which carries the mend of design review finding SR-5 that gives every ingress packet that a lane sees a verdict (run record *Ingress verdicts*), unless they name another source. Release 1.0 (commit b9d9ee5) predates that mend, and its completion pins stood at x 147.47 to 189.32 um. Section Sign-off state gives what is still open.
+The block is not signed off. The figures in these notes come from the build of both levels with the flow of commit f4892cd, which carries the mend of design review finding SR-5 that gives every ingress packet that a lane sees a verdict (run record *Ingress verdicts*), unless they name another source. Release 1.0 (commit b9d9ee5) predates that mend, and its completion pins stood at x 147.47 to 189.32 um. Section Sign-off state gives what is still open.
 
 Outline and abstract
 --------------------
@@ -122,9 +122,9 @@ The top has 1,599 signal pins. Each pin is a rectangle 0.24 um deep from its edg
      - M7
      - x 154.00
 
-Every position is read from the LEF abstract of the routed top of commit 72f71dc, each range from the first to the last pin centre of the group. The west edge holds 1,130 of the block's pins, so the crossbar's wiring needs room in front of it.
+Every position is read from the LEF abstract of the routed top of this build, each range from the first to the last pin centre of the group. The west edge holds 1,130 of the block's pins, so the crossbar's wiring needs room in front of it.
 
-The floorplan script (``flow/veena_crg/floorplan.tcl``) places the reduced stream's control pins and residues in the middle of the notch's south edge, between the two halves of ``rs_data``, because the beat's byte enables are decoded from them. It spreads the 298 pins evenly from x 158.60 to 311.20 (2 um inside each end of the edge), one every 0.512 um, and moves each pin to the nearest track of its layer. The layers alternate from the west, M5 first. The table gives the ranges that this arithmetic yields. The routed layout of commit 72f71dc has them in these places. The LEF abstract of the routed block that you receive is the authority for every pin.
+The floorplan script (``flow/veena_crg/floorplan.tcl``) places the reduced stream's control pins and residues in the middle of the notch's south edge, between the two halves of ``rs_data``, because the beat's byte enables are decoded from them. It spreads the 298 pins evenly from x 158.60 to 311.20 (2 um inside each end of the edge), one every 0.512 um, and moves each pin to the nearest track of its layer. The layers alternate from the west, M5 first. The table gives the ranges that this arithmetic yields. The routed layout of this build has them in these places. The LEF abstract of the routed block that you receive is the authority for every pin.
 
 .. list-table::
    :header-rows: 1
@@ -185,32 +185,32 @@ The figures below are timed flat on both levels' routed netlists with sign-off's
      - 170.9
    * - ``clk`` registers, mean arrival
      -
-     - 343.1
+     - 343.0
      - 206.9
    * - ``clk`` insertion delay (latest register)
      - 350
-     - 395.1
-     - 256.6
+     - 395.0
+     - 256.5
    * - ``clk`` register skew (10,604 registers)
      - 80
-     - 105.1
-     - 85.7
+     - 105.0
+     - 85.6
    * - port registers, furthest from the mean
      - 50
      - 35.0
      - 36.4
    * - macro and lane clock pins, furthest from plan (22 pins)
      - 25
-     - 14.1
-     - 19.6
+     - 14.0
+     - 19.5
    * - ``ring_clk`` registers, mean arrival and insertion delay
      -
-     - 119.2 and 121.5
-     - 66.3 and 68.8
+     - 119.1 and 121.6
+     - 66.2 and 68.9
 
 The ``clk`` insertion delay and skew miss their limits in this layout. The registers of the far banks, the fold and the reduced input arrive up to 52 ps after the mean at SS, and section Sign-off state lists the miss.
 
-Every port budget counts from the mean register arrival of its clock. When the chip gives the block's clock pin the same arrival as a neighbour's, a neighbour register clocked at 350 ps is 6.9 ps later than the block's mean at SS, and you must count that difference when you check the neighbour's side of each budget.
+Every port budget counts from the mean register arrival of its clock. When the chip gives the block's clock pin the same arrival as a neighbour's, a neighbour register clocked at 350 ps is 7.0 ps later than the block's mean at SS, and you must count that difference when you check the neighbour's side of each budget.
 
 ``ring_clk`` enters on the north edge with the ring ports. It runs at 100 MHz, asynchronous to ``clk``. The ring crossing's recovery after a core reset is timed for ``clk`` at ten times ``ring_clk`` (Veena-CRG specification, section Register ring), so you must keep both clocks at their stated frequencies.
 
@@ -324,7 +324,7 @@ The block is one node of the daisy-chained register ring. Connect ``rg_in_valid`
 Scan
 ----
 
-The block has 16 scan chains, with ``scan_in`` and ``scan_out`` on the north edge. Each chain holds one clock domain. Chains 0 to 7 run through the lanes, lane *n* on chains 2 *n* and 2 *n* + 1, and each also carries top core flops placed near its lane. Every scan flop inverts the chain, so a bit reaches ``scan_out`` inverted when the chain has an odd number of flops. The lengths below come from the chain trace of the routed netlists of commit 72f71dc, which found 10,726 flops on the 16 chains.
+The block has 16 scan chains, with ``scan_in`` and ``scan_out`` on the north edge. Each chain holds one clock domain. Chains 0 to 7 run through the lanes, lane *n* on chains 2 *n* and 2 *n* + 1, and each also carries top core flops placed near its lane. Every scan flop inverts the chain, so a bit reaches ``scan_out`` inverted when the chain has an odd number of flops. The lengths below come from the chain trace of the routed netlists of this build, which found 10,726 flops on the 16 chains.
 
 .. list-table::
    :header-rows: 1
@@ -406,13 +406,13 @@ The table gives the verdict and the worst slack of each level's sign-off run. Th
    * - setup slack, func, SS (ps)
      - at least 0
      - +13.9
-     - -9.2 (flat -12.6)
+     - +4.3 (flat +4.3)
    * - hold slack, FF (ps)
      - at least 0
      - +9.1
-     - +0.04 (flat 0.0)
+     - +1.9 (flat +1.9)
 
-The top misses setup at SS on one input, ``rs_bytes[4]`` into a beat enable register of the reduced input, whose path carries two hold buffers. Its clock slew at TT reaches 62.9 ps against 60 ps on three clock pins of bank 2's verdict table, and its clock insertion delay and skew miss the clock plan (section Clocks). Those are misses of the layout. The last open item is a fault of the sign-off command. Its port_buffers check takes a lane's pin as logic, so it counts the ports that run straight into the lanes (1,134 ports) as unbuffered, although each lane buffers its inputs at its pins. ``make port-buffers`` stands in and passes on both routed levels.
+The top's clock slew at TT reaches 62.9 ps against 60 ps on three clock pins of bank 2's verdict table, and its clock insertion delay and skew miss the clock plan (section Clocks). Those are misses of the layout. The last open item is a fault of the sign-off command. Its port_buffers check takes a lane's pin as logic, so it counts the ports that run straight into the lanes (1,134 ports) as unbuffered, although each lane buffers its inputs at its pins. ``make port-buffers`` stands in and passes on both routed levels.
 
 Hand-off views
 --------------
@@ -442,14 +442,14 @@ Hand-off views
    * - ``MANIFEST.txt``
      - the commit and whether the checkout had uncommitted changes, the status (complete, or incomplete with each error), the stamp and write time of each stage database of both levels from synthesis to the views, and the size and SHA-256 of each file
 
-To rebuild the views from a clean checkout, run ``make signoff`` and then ``make handoff``. ``make signoff`` builds both levels from synthesis to GDS, runs sign-off on the lane and the top, and then the project's scripts (flat timing, clock arrivals, port buffers, scan shift and the four-state simulation). For release 1.0 at b9d9ee5 the stages took 2 hours 14 minutes from an empty build folder and the sign-off runs and scripts 24 minutes more, on 4 threads and 8 for the router, with ``SIGNOFF_JOBS=9``. It ends with a failure while the top is not signed off, after it has built every layout. On the layout of commit 72f71dc ``make clock-arrivals`` fails on the register insertion and skew, so ``make handoff`` writes every other view and fails without the clock arrival report. ``make check-views`` then holds the top's abstract and timing models to the layout (section Limits of the timing model), and ``make clock-arrivals`` alone redraws the clock arrival tables after a layout change.
+To rebuild the views from a clean checkout, run ``make signoff`` and then ``make handoff``. ``make signoff`` builds both levels from synthesis to GDS, runs sign-off on the lane and the top, and then the project's scripts (flat timing, clock arrivals, port buffers, scan shift and the four-state simulation). For release 1.0 at b9d9ee5 the stages took 2 hours 14 minutes from an empty build folder and the sign-off runs and scripts 24 minutes more, on 4 threads and 8 for the router, with ``SIGNOFF_JOBS=9``. It ends with a failure while the top is not signed off, after it has built every layout. On this layout ``make clock-arrivals`` fails on the register insertion and skew, so ``make handoff`` writes every other view and fails without the clock arrival report. ``make check-views`` then holds the top's abstract and timing models to the layout (section Limits of the timing model), and ``make clock-arrivals`` alone redraws the clock arrival tables after a layout change.
 
 The figures in these views that rest on the generated macro timing views are estimates, because the macros' array timing is the kit's typical figures at every corner.
 
 Limits of the timing model
 --------------------------
 
-The timing models are written with ideal drive at the ports, because a driving cell on the clock port would be counted into every arc. ``make check-views`` times each model against the flat block, both under the budgets' ``BUFx2_ASAP7_75t_R`` driver and 5 fF load, and also checks the abstract against the DEF and the GDS and ties the GDS and the database to sign-off's LVS. On the routed top of commit 72f71dc the abstract, layout and LVS items passed, and the models read these figures against flat timing at SS. The FF figures are smaller, except those named.
+The timing models are written with ideal drive at the ports, because a driving cell on the clock port would be counted into every arc. ``make check-views`` times each model against the flat block, both under the budgets' ``BUFx2_ASAP7_75t_R`` driver and 5 fF load, and also checks the abstract against the DEF and the GDS and ties the GDS and the database to sign-off's LVS. On the routed top of this build the abstract, layout and LVS items passed, and the models read these figures against flat timing at SS. The FF figures are smaller, except those named.
 
 .. list-table::
    :header-rows: 1
@@ -463,10 +463,10 @@ The timing models are written with ideal drive at the ports, because a driving c
      - 6.6 ps optimistic
    * - ingress inputs
      - input hold
-     - 15.5 ps optimistic at SS, 5.9 ps at FF (``ig0_data[131]``)
+     - 15.6 ps optimistic at SS, 5.9 ps at FF (``ig0_data[131]``)
    * - ``cp_ready``
      - input setup, SS
-     - 9.5 ps optimistic
+     - 9.4 ps optimistic
    * - reduced stream inputs
      - input setup, SS
      - 6.7 ps optimistic
@@ -475,9 +475,9 @@ The timing models are written with ideal drive at the ports, because a driving c
      - 12.9 ps optimistic
    * - ``scan_in[6]``
      - input setup
-     - 52.8 ps optimistic at SS, 35.3 ps at FF
+     - 53.0 ps optimistic at SS, 35.5 ps at FF
    * - outputs
      - earliest change
-     - up to 32.2 ps earlier than the model's clock-to-output (``scan_out[5]``), 28.3 ps on ``cp_crc``
+     - up to 32.2 ps earlier than the model's clock-to-output (``scan_out[5]``), 28.4 ps on ``cp_crc``
 
 The input figures come from the ideal slew at the model's pins, and the output figure from ``write_timing_model``, which gives only the latest clock-to-output. When you time the chip with the models, add these amounts to the model's setup and hold at those inputs, and time the chip's hold at the block's outputs with a clock-to-output 35 ps earlier than the model gives, which covers every output above. You can instead time the block from its netlists and SPEF, which the hand-off holds for both levels.

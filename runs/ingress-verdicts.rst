@@ -416,9 +416,42 @@ The lane's run passed 29 checks, the record check among them, and the top's 27, 
 
 The port buffer script failed at first, because the sign-off command now ends its finding's list with "and 1129 more". It reads that count now (commit d5581be), and fails when the named ports and the count do not add up, as it did on a copy of the report with one port fewer.
 
+The ECO's second pass on setup
+------------------------------
+
+The ECO's second pass ran only while hold missed at FF, so the first pass's -10.4 ps stood. It now also runs while setup misses at SS (commit f4892cd). The pass was run outside make with that script, on a copy of the first pass's database in a folder of its own, with the same thread counts. Its database, parasitics, reports and log were then copied into the build folder, and make wrote the ECO stage's stamp for the new script, so the later stages ran under make from it. Make's own run of the stage would run the first pass again before it, with the same result if the first pass repeats exactly at these thread counts, and that was not checked.
+
+The second pass's repair swapped two cells to a faster threshold, which took setup to +5.8 ps before legalization, and added 12 hold buffers (18 cells changed). Pin access on its placement found 4,178 nets touching a pin outside the workers of its access points, more than the first pass's 3,073 on the same cells, and the pass routed them again with the 39 nets of its changed cells, 42 of them clock nets. Detailed routing went from 22,404 violations to none in eight iterations and 20 minutes. The pass's report::
+
+    eco: pass 2, 0 routing violations
+    slow: setup worst 4.3 ps, total 0.0 ps; hold worst 29.3 ps, total 0.0 ps
+    fast: setup worst 258.8 ps, total 0.0 ps; hold worst 4.5 ps, total 0.0 ps
+    slow: 7004 registers, insertion min 290.0 mean 339.4 max 395.0, skew 105.0
+
+The late stage swapped the same two delay cells as before, and the final stage read setup +4.3 ps and hold at FF +1.9 ps. Sign-off on the result, ``signoff run signoff/veena_crg.toml -j 10 --record``, met setup (+4.3 ps at SS, ``u_reduced_input.beat_force[9]_reg`` into ``u_fold.stage1_crc[23]_reg``) and hold (+1.9 ps at FF), and failed only on the pending row of the setup miss, which nothing failed under any more and which was removed. The clock slew at TT stayed at 62.9 ps on the same three pins.
+
+=======================================  ========================  ========================
+Figure                                   first pass only           second pass
+=======================================  ========================  ========================
+sign-off setup at SS                     -9.2 ps                   +4.3 ps
+sign-off hold at FF                      +0.04 ps                  +1.9 ps
+flat timing, func setup at SS / hold     -12.6 ps / 0.0 ps         +4.3 ps / +1.9 ps
+register insertion max / skew, SS        395.1 ps / 105.1 ps       395.0 ps / 105.0 ps
+largest macro or lane pin error          19.6 ps                   19.5 ps
+hold buffers, share of the top's area    2.79%                     2.80%
+clock pin slew at TT                     62.9 ps                   62.9 ps
+=======================================  ========================  ========================
+
+With the setup row gone, ``make signoff THREADS=4 SIGNOFF_JOBS=10`` again found every stage up to date and ended in 21 minutes::
+
+    signoff: crg_lane: SIGNOFF PASS; veena_crg: SIGNOFF OPEN;
+    signoff: not signed off:clock-arrivals veena_crg
+
+The top's run passed 28 checks, with ``clocks`` (the TT slew) and ``electrical`` (``port_buffers``) open. Flat timing, the port buffer script, the scan shift through the 16 top chains and the four-state simulation passed, and the clock arrival report failed on the register insertion and skew. ``make handoff`` wrote every view but that report and failed, and ``make check-views`` failed the same 18 of its 61 items, all on the timing model, within 0.3 ps of the first pass's figures.
+
 Not run
 -------
 
-Only sign-off's default DRC draw ran on the routed top (103 of its 512 windows), and no other draw. ``make handoff`` wrote every view but the clock arrival report and failed, because ``make clock-arrivals`` fails on the register insertion and skew. The global routings of the clock tree's database with other layer adjustments were timed on global routing only, and none of them was routed in detail. The share of the top router's speed-up that comes from its 12 threads, rather than from the adjustment, was not measured. The access points of the pin on which the ECO stopped were not listed. The four-state simulation ran on the RTL, which has not changed since ba27fe4. The stages ran under ``make`` at the commits named, the route stage at 199721d and the ECO and the stages after it at 72f71dc, and the sign-off runs and the project's scripts at 72f71dc and d5581be, which changes the port buffer script only.
+Only sign-off's default DRC draw ran on the routed top (103 of its 512 windows), and no other draw. ``make handoff`` wrote every view but the clock arrival report and failed, because ``make clock-arrivals`` fails on the register insertion and skew. The global routings of the clock tree's database with other layer adjustments were timed on global routing only, and none of them was routed in detail. The share of the top router's speed-up that comes from its 12 threads, rather than from the adjustment, was not measured. The access points of the pin on which the ECO stopped were not listed. The four-state simulation ran on the RTL, which has not changed since ba27fe4. The stages ran under ``make`` at the commits named, the route stage at 199721d and the ECO's first pass and the stages after it at 72f71dc, and the sign-off runs and the project's scripts at 72f71dc and d5581be, which changes the port buffer script only. The ECO's second pass of f4892cd ran outside make, as its section says, and the late, final and views stages, the sign-off runs and the scripts after it ran under make.
 
 In the build folder of 606532a a ``make scan-shift`` with ``THREADS=2`` started the stages again, because the stamps hash the thread count, and was stopped. The lane's stage files were copied back from the build folder of ab225bf, which holds the same lane, and the top's floorplan, power grid, global placement and placement were run again at four threads. The placement's DEF came out the same as before, byte for byte, and its database differed in some bytes, so the database of the first run was kept under the clock tree and routing. The scan shift was then run at four threads.

@@ -17,16 +17,16 @@ crg_lane,wire_length_um,47968.4
 veena_crg,bench_completion_latency,15
 veena_crg,bench_residue_latency,4
 veena_crg,bench_segment_interval,2
-veena_crg,cell_area_um2,8026.03
+veena_crg,cell_area_um2,8027.21
 veena_crg,core_area_um2,48037
 veena_crg,die_area_um2,49047.1
 veena_crg,excepted_endpoints,184
 veena_crg,exceptions,8
-veena_crg,hold_slack_ns,4.2e-05
+veena_crg,hold_slack_ns,0.001898
 veena_crg,max_delays_ns,1
 veena_crg,period_ns,1
-veena_crg,power_mw,51.7794
-veena_crg,setup_slack_ns,-0.009172
+veena_crg,power_mw,51.7801
+veena_crg,setup_slack_ns,0.004261
 veena_crg,synth_cells,47829
 veena_crg,timed_endpoints,32334
-veena_crg,wire_length_um,531471
+veena_crg,wire_length_um,531643
