@@ -19,7 +19,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 | Residue latency | at most 4 cycles | 4 | same | f4892cd |
 | Mutants caught | bars of the limits | top 28 of 30 and 20 of 20 (survivors 8 and 20); lane 29 of 30 and 18 of 20 (survivors 20, 104 and 105) | `signoff run NAME.toml --record` on both levels | 72f71dc |
 | Coverage of the top's bench | bars of the limits | passes, 100% of lines and branches | `make ci` | bbbe5a8 |
-| CI wall time | aim 20 minutes | 462 s with the default two steps, passing with the top's `routing/lane_m7` open | `.ci/run` from a clean clone with an empty HOME | bbbe5a8 |
+| CI wall time | aim 20 minutes | 451 s with the default two steps, passing with the top's `routing/lane_m7` open | `.ci/run` from a clean clone with an empty HOME | 8cdf8f5 |
 | Block size | about 50,000 cells | 81,935 at synthesis (top 47,843 with the four lane instances, lane 8,524) at 1,280 slots | `make top-backend`, synth_units.txt | 908a0bb |
 | Lane setup at SS, 1.0 GHz, 5% OCV | slack at least 0 | +13.9 ps | `signoff run signoff/crg_lane.toml --record` (SIGNOFF PASS) | 908a0bb; 72f71dc (same layout) |
 | Lane hold at FF | slack at least 0 | +9.1 ps, with the ingress inputs held to the -20 ps early budget that the top presents | same | 908a0bb; 72f71dc |
@@ -66,7 +66,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the lane. It places the lane and writes its abstract, then places the top globally with the lane as that abstract, and each placement stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The top's global placement is legalized (`flow/ci_legalize.tcl`), both placed levels are held to the floorplan and scan targets (`scripts/check_floorplan.tcl`), and `signoff run --early` judges both placed databases. A floorplan item that fails leaves its step open rather than failed only while `signoff/pending` lists it as `check-floorplan/LEVEL/ITEM`, and CI prints it with its measured figure and its row. An item without a row, an item that could not run and a row whose item passes each fail CI. The top's `routing/lane_m7` is open in this way. From a clean clone with an empty HOME, with the default two steps at a time on four threads each, it passed with that item open in 462 s at commit bbbe5a8, of which the top's global placement took 240 s and its early run 61 s. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the lane. It places the lane and writes its abstract, then places the top globally with the lane as that abstract, and each placement stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The top's global placement is legalized (`flow/ci_legalize.tcl`), both placed levels are held to the floorplan and scan targets (`scripts/check_floorplan.tcl`), and `signoff run --early` judges both placed databases. A floorplan item that fails leaves its step open rather than failed only while `signoff/pending` lists it as `check-floorplan/LEVEL/ITEM`, and CI prints it with its measured figure and its row. An item without a row, an item that could not run and a row whose item passes each fail CI. The top's `routing/lane_m7` is open in this way. From a clean clone with an empty HOME, with the default two steps at a time on four threads each, it passed with that item open in 451 s at commit 8cdf8f5. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
 
 Other targets:
 
