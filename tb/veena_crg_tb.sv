@@ -2794,6 +2794,7 @@ module veena_crg_tb;
       int slot;
       int column;
       int rows_cleared;
+      int end_cycle;
       slot_bad = 7;
       slot_half = 300;
       slot_late = 41;
@@ -3006,6 +3007,23 @@ module veena_crg_tb;
       generator_reduced = 1'b0;
       $display("core_reset: neighbour rule held, %0d ingress beats of later slot uses presented after the releases",
                beats_after_release);
+
+      // Reset with a failed packet in each stage from the lane's input to
+      // the counter. A lane must count none of them after the release.
+      $display("core_reset: %0d resets of 8 cycles, each with a failed packet on every lane ending near its start",
+               VERDICT_POST + 5);
+      for (int offset = -2; offset <= VERDICT_POST + 2; offset++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          packet = make_ingress_packet(64, 32 + offset, next_slot(), 1'b0);
+          end_cycle = schedule_packet(lane, packet, cycle + 5, 2) - 1;
+        end
+        core_reset(end_cycle + offset, 8);
+        wait_until(core_reset_until + SWEEP_CYCLES + 5);
+        for (int lane = 0; lane < LANES; lane++) begin
+          expect_lane_counter($sformatf("core_reset: failed packet ending in cycle %0d, reset from cycle %0d", end_cycle,
+                                        core_reset_from), REG_LANE_BAD + 8'(4 * lane), 0);
+        end
+      end
     endtask
 
     // ring reset alone in mid-traffic
