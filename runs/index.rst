@@ -161,6 +161,7 @@ verdicts, lane sign-off again   crg_lane   72f71dc  sign-off          +13.9     
 verdicts, top sign-off          veena_crg  72f71dc  sign-off          -9.2      -9.2        +0.04      0         0         8,026
 verdicts, ECO pass 2 on setup   veena_crg  f4892cd  ECO, GDS          +4.3      0           1.9        0         0 router  not read
 verdicts, top sign-off again    veena_crg  f4892cd  sign-off          +4.3      0           +1.9       0         0         8,027
+make, empty folder, top GDS     veena_crg  b43de38  ECO, GDS          +4.3      0           1.9        0         0 router  not read
 ==============================  =========  =======  ================  ========  ==========  =========  ========  ========  ===============
 
 Records:
@@ -187,6 +188,6 @@ Records:
 - runs/release-1.0.rst: release 1.0, built at commit b9d9ee5 in a new clone with an empty build folder by ``make signoff`` and ``make handoff``, its stage times, verdicts, release runs and figures, and its sameness with the rebuild.
 - runs/lane-supply-pads.rst: the lane's supply pads on its context macro pins cut to 72 nm, which cleared the top's M4.W.3 markers in the lanes, the rebuilt lane's sign-off and three DRC draws of the top.
 - runs/ingress-verdicts.rst: the mend that gives every ingress packet a verdict, the test that failed before it, the placement stage's crash and the outlines held at the RTL freeze, the lane's sign-off, the top's misses through global routing, the buffers of global placement left behind their units, the wider controller strips of the west banks and their detailed routing, the even rows in the strips, the taller west banks, global routing kept off M2 and M3, which let the top route clean, the ECO's router stop and its pin access, the routed top's sign-off and scripts, and the ECO's second pass on setup.
-- runs/lane-reset-count.rst: the ``core_reset`` check that a lane counts no failed packet that a reset discarded, and the lost reset that it catches.
+- runs/lane-reset-count.rst: the ``core_reset`` check that a lane counts no failed packet that a reset discarded, the lost reset that it catches, and the gate-level runs of both levels built again by make from an empty folder.
 
 runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's from the ingress verdicts build at commit 72f71dc, where they equal those of 908a0bb, and the top's from the same build with the ECO's second pass of commit f4892cd (runs/ingress-verdicts.rst). The record check compares later runs with them.

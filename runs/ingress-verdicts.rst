@@ -419,7 +419,7 @@ The port buffer script failed at first, because the sign-off command now ends it
 The ECO's second pass on setup
 ------------------------------
 
-The ECO's second pass ran only while hold missed at FF, so the first pass's -10.4 ps stood. It now also runs while setup misses at SS (commit f4892cd). The pass was run outside make with that script, on a copy of the first pass's database in a folder of its own, with the same thread counts. Its database, parasitics, reports and log were then copied into the build folder, and make wrote the ECO stage's stamp for the new script, so the later stages ran under make from it. Make's own run of the stage would run the first pass again before it, with the same result if the first pass repeats exactly at these thread counts, and that was not checked.
+The ECO's second pass ran only while hold missed at FF, so the first pass's -10.4 ps stood. It now also runs while setup misses at SS (commit f4892cd). The pass was run outside make with that script, on a copy of the first pass's database in a folder of its own, with the same thread counts. Its database, parasitics, reports and log were then copied into the build folder, and make wrote the ECO stage's stamp for the new script, so the later stages ran under make from it. Make's own run of the stage would run the first pass again before it, with the same result if the first pass repeats exactly at these thread counts, and that was not checked here. A later build under make from an empty folder ran both passes with the same changed cells and violation counts (runs/lane-reset-count.rst).
 
 The second pass's repair swapped two cells to a faster threshold, which took setup to +5.8 ps before legalization, and added 12 hold buffers (18 cells changed). Pin access on its placement found 4,178 nets touching a pin outside the workers of its access points, more than the first pass's 3,073 on the same cells, and the pass routed them again with the 39 nets of its changed cells, 42 of them clock nets. Detailed routing went from 22,404 violations to none in eight iterations and 20 minutes. The pass's report::
 

@@ -23,16 +23,20 @@ Checks run
 
 The RTL is unchanged. These runs used the new testbench:
 
-==========================================================  =========  =============================================
-Run                                                         Level      Result
-==========================================================  =========  =============================================
-``signoff run --only lock,design,bench,mutants,coverage``   veena_crg  pass; survivors 8 and 20, as before
-``signoff run --only lock,design,bench,mutants,coverage``   crg_lane   pass; survivors 20, 104 and 105, as before
-``signoff run --only gatesim``, synthesized netlists        veena_crg  11 runs pass from 3 random starts and all ones
-``signoff run --only gatesim``, synthesized netlists        crg_lane   10 runs pass from 3 random starts and all ones
-==========================================================  =========  =============================================
+=========================================================  =========  ====================================================
+Run                                                        Level      Result
+=========================================================  =========  ====================================================
+``signoff run --only lock,design,bench,mutants,coverage``  veena_crg  pass, survivors 8 and 20 as before
+``signoff run --only lock,design,bench,mutants,coverage``  crg_lane   pass, survivors 20, 104 and 105 as before
+``signoff run --only gatesim`` before the layout           veena_crg  11 runs pass on the synthesized netlist
+``signoff run --only gatesim`` before the layout           crg_lane   10 runs pass on the synthesized netlist
+``signoff run --only gatesim`` on the routed levels        veena_crg  22 of 22 items pass, synthesized and final netlists
+``signoff run --only gatesim`` on the routed levels        crg_lane   20 of 20 items pass, synthesized and final netlists
+=========================================================  =========  ====================================================
 
-The top's gate-level runs took the placed lane's abstract (``-D lane_views=build/crg_lane``). The gate-level runs on the routed netlists did not run, because no routed database of either level was built with this testbench, so the gatesim check of both runs above reports its final netlist item as an error. The power check simulates the workload run, whose code the change does not touch, and it was not run. No other sign-off check reads the testbench, and the layout does not depend on it.
+Every gate-level run passed from three random starts and from all ones. The first two gatesim runs had no routed database, so each reported its final netlist item as an error, and the top took the placed lane's abstract (``-D lane_views=build/crg_lane``). Both levels were then built by make at commit b43de38, in a build folder that started empty in the same session, to the top's GDS through the clock tree, routing, both ECO passes, the late stage and finish (00:19 to 02:54 UTC). The last two gatesim runs used those netlists and the routed lane's views. As in the build of runs/ingress-verdicts.rst, the top's detailed routing went from 33,425 violations to none, the ECO's first pass changed 1,212 cells and went from 19,842 violations to none, and its second pass changed 18 cells, routed again 4,178 nets that touch a pin outside their access points and went from 22,404 violations to none. The first pass routed again 3,071 such nets, where that record gives 3,073, and the difference was not looked into. The databases of the two builds were not compared. No other sign-off check or project script ran on this build.
+
+The power check, which simulates the workload run, did not run, and the change does not touch that run's code. No other sign-off check reads the testbench, and the layout does not depend on it.
 
 Not covered
 -----------
