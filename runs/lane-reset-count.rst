@@ -34,7 +34,12 @@ Run                                                        Level      Result
 ``signoff run --only gatesim`` on the routed levels        crg_lane   20 of 20 items pass, synthesized and final netlists
 =========================================================  =========  ====================================================
 
-Every gate-level run passed from three random starts and from all ones. The first two gatesim runs had no routed database, so each reported its final netlist item as an error, and the top took the placed lane's abstract (``-D lane_views=build/crg_lane``). Both levels were then built by make at commit b43de38, in a build folder that started empty in the same session, to the top's GDS through the clock tree, routing, both ECO passes, the late stage and finish (00:19 to 02:54 UTC). The last two gatesim runs used those netlists and the routed lane's views. As in the build of runs/ingress-verdicts.rst, the top's detailed routing went from 33,425 violations to none, the ECO's first pass changed 1,212 cells and went from 19,842 violations to none, and its second pass changed 18 cells, routed again 4,178 nets that touch a pin outside their access points and went from 22,404 violations to none. The first pass routed again 3,071 such nets, where that record gives 3,073, and the difference was not looked into. The databases of the two builds were not compared. No other sign-off check or project script ran on this build.
+Every gate-level run passed from three random starts and from all ones. The first two gatesim runs had no routed database, so each reported its final netlist item as an error, and the top took the placed lane's abstract (``-D lane_views=build/crg_lane``). Both levels were then built by make at commit b43de38, in a build folder that started empty in the same session, to the top's GDS through the clock tree, routing, both ECO passes, the late stage and finish (00:19 to 02:54 UTC). The last two gatesim runs used those netlists and the routed lane's views. As in the build of runs/ingress-verdicts.rst, the top's detailed routing went from 33,425 violations to none, the ECO's first pass changed 1,212 cells and went from 19,842 violations to none, and its second pass changed 18 cells, routed again 4,178 nets that touch a pin outside their access points and went from 22,404 violations to none. The first pass routed again 3,071 such nets, where that record gives 3,073, and the difference was not looked into. The databases of the two builds were not compared. ``make layout-images`` drew both routed levels of the rebuild the same as the committed pictures, byte for byte, and the finish stage's timing report reads::
+
+    slow: setup worst 4.3 ps, total 0.0 ps; hold worst 29.3 ps, total 0.0 ps
+    fast: setup worst 259.1 ps, total 0.0 ps; hold worst 1.9 ps, total 0.0 ps
+
+No other sign-off check or project script ran on this build.
 
 The power check, which simulates the workload run, did not run, and the change does not touch that run's code. No other sign-off check reads the testbench, and the layout does not depend on it.
 
