@@ -592,7 +592,7 @@ A macro's clock pin is planned at the register arrival less its shape's internal
 
 Detailed routing moves arrivals by up to 30 ps from the tree stage's estimates. A clock trim on the routed database therefore times the chain of delay cells in front of each macro's and each lane's clock pin again with the extracted wires, before the timing ECO. Where a pin is more than 5 ps off its plan at either corner, one cell of its chain is swapped for another delay cell if that brings the pin at least 2 ps nearer at both corners, in two rounds at most. Each swap is timed at the pin itself. Only cells whose input net has no other load are swapped, because the nets on a changed cell are routed again, and no trunk net may be. Where an early pin's chain has no delay cell, the driver at the pin is swapped for a delay cell instead, which keeps every net as routed. The register taps keep their routed arrivals, as the tree stage balanced them. The ECO reads the trimmed database in a session of its own, so that the port budgets take their reference register from the trimmed tree.
 
-The ECO routes again only the nets that it changed and those whose wires touch a pin outside the workers of its access points, where the detailed router would stop (runs/top-eco-access.rst). The clock nets keep their wires, apart from the trimmed chains and the few that touch such a pin, so the register arrivals stay close to the trimmed tree's. A last stage on the ECO's database (``flow/clock_late.tcl``) looks at every register later than the 350 ps insertion limit at the slow corner and swaps the delay cell nearest it on its clock path for that cell's SLVT twin. The twin has the same footprint and pins, so every routed wire stays as it is. A swap is undone where it brings setup or hold below zero or moves a macro pin more than 25 ps from its plan. These are the only SLVT cells that the flow places, and the rebuilt top needs none, since its latest register arrives at 347.2 ps.
+The ECO routes again only the nets that it changed and those whose wires touch a pin outside the workers of its access points, where the detailed router would stop (runs/top-eco-access.rst). The clock nets keep their wires, apart from the trimmed chains and the few that touch such a pin, so the register arrivals stay close to the trimmed tree's. A last stage on the ECO's database (``flow/clock_late.tcl``) looks at every register later than the 350 ps insertion limit at the slow corner and swaps the delay cell nearest it on its clock path for that cell's SLVT twin. The twin has the same footprint and pins, so every routed wire stays as it is. A swap is undone where it brings setup or hold below zero or moves a macro pin more than 25 ps from its plan. These are the only SLVT cells that the flow places. On the current top the stage swaps two, and its latest register arrives at 395.0 ps.
 
 .. list-table::
    :header-rows: 1
