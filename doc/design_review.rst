@@ -56,7 +56,7 @@ The plan of Veena-CRG was reviewed before any design work by reading it from thr
      - Slot 7 has a bad verdict posted when ``rst_n`` alone clears the verdict table. A reduction unit that was not reset later returns slot 7, and it completes with good status. A slot half folded at the reset is left with a bitmap that cannot fill and sends no record.
      - high
      - A core reset is the reset of the slice's core clock domain, which the reduction unit and the egress packetizer share, and it discards all slot state. After the release a lane drops and counts every chunk of a context whose start it did not see.
-     - ``+test=core_reset``: reset in mid-traffic with a bad verdict posted and a slot half folded, checking that no record of an open slot leaves, that dropped chunks are counted, and that traffic from the first cycle after the release is handled. Ring accesses during the reset are answered with an error. Bad verdicts posted before the reset in one slot of every verdict row of every bank must leave good records when those slots are used again. A failed packet on every lane, ending from 12 cycles before to 2 cycles after the start of an 8-cycle reset, must not be counted in ``LANEn_BAD`` after the release
+     - ``+test=core_reset``: reset in mid-traffic with a bad verdict posted and a slot half folded, checking that no record of an open slot leaves, that dropped chunks are counted, and that traffic from the first cycle after the release is handled. Ring accesses during the reset are answered with an error. Bad verdicts posted before the reset in one slot of every verdict row of every bank must leave good records when those slots are used again. A failed packet on every lane, ending from 12 cycles before to 2 cycles after the start of an 8-cycle reset, must not be counted in ``LANEn_BAD`` after the release. Ahead of it each lane takes a packet abandoned by a missing second beat and one abandoned by a good packet's start, and after each reset every slot, used once with no ingress packet, must complete with ``NO_VERDICT`` while ``LANEn_SLOT_RANGE`` reads 0
    * - DR-10
      - After slot 9 completes, a repeated last segment reads the cleared entry and is not seen as a duplicate, so the slot's next packet completes early with a wrong CRC. A late bad verdict marks the next packet bad.
      - medium

@@ -189,5 +189,6 @@ Records:
 - runs/lane-supply-pads.rst: the lane's supply pads on its context macro pins cut to 72 nm, which cleared the top's M4.W.3 markers in the lanes, the rebuilt lane's sign-off and three DRC draws of the top.
 - runs/ingress-verdicts.rst: the mend that gives every ingress packet a verdict, the test that failed before it, the placement stage's crash and the outlines held at the RTL freeze, the lane's sign-off, the top's misses through global routing, the buffers of global placement left behind their units, the wider controller strips of the west banks and their detailed routing, the even rows in the strips, the taller west banks, global routing kept off M2 and M3, which let the top route clean, the ECO's router stop and its pin access, the routed top's sign-off and scripts, and the ECO's second pass on setup.
 - runs/lane-reset-count.rst: the ``core_reset`` check that a lane counts no failed packet that a reset discarded, the lost reset that it catches, and the gate-level runs of both levels built again by make from an empty folder.
+- runs/lane-stray-verdicts.rst: the ``core_reset`` check that no verdict in a lane's last stages outlives a core reset, by a use of every slot with no ingress packet after each reset, and the lost resets of the lane's end check that it catches.
 
 runs/signoff.csv holds the main figures of the last whole sign-off runs that were recorded, written by ``signoff run NAME.toml --record``: the lane's from the ingress verdicts build at commit 72f71dc, where they equal those of 908a0bb, and the top's from the same build with the ECO's second pass of commit f4892cd (runs/ingress-verdicts.rst). The record check compares later runs with them.

@@ -46,4 +46,4 @@ The power check, which simulates the workload run, did not run, and the change d
 Not covered
 -----------
 
-The same copy of the RTL with the reset of ``verdict_valid`` removed instead, in the same reset branch, passed all eleven runs. By reasoning from the RTL, the lane then sends a good verdict to the slot of the discarded packet in the first cycles after the release. Whether a port can show it, for example as a good record where a completion of that slot without an ingress packet should count in ``NO_VERDICT``, was not worked out, and no test was added for it.
+The same copy of the RTL with the reset of ``verdict_valid`` removed instead, in the same reset branch, passed all eleven runs of this testbench. The check of runs/lane-stray-verdicts.rst catches it at the completion port.

@@ -2795,6 +2795,7 @@ module veena_crg_tb;
       int column;
       int rows_cleared;
       int end_cycle;
+      int slots_clean;
       slot_bad = 7;
       slot_half = 300;
       slot_late = 41;
@@ -3010,19 +3011,62 @@ module veena_crg_tb;
 
       // Reset with a failed packet in each stage from the lane's input to
       // the counter. A lane must count none of them after the release.
+      // Verdicts of the other kinds go ahead of it, so that every kind is in
+      // the lane's last stages at some reset. A verdict that survives a reset
+      // is posted after the release, so every slot is then used once without
+      // an ingress packet and must complete with NO_VERDICT.
       $display("core_reset: %0d resets of 8 cycles, each with a failed packet on every lane ending near its start",
                VERDICT_POST + 5);
       for (int offset = -2; offset <= VERDICT_POST + 2; offset++) begin
         for (int lane = 0; lane < LANES; lane++) begin
+          t = cycle + 5;
+
+          // abandon a packet by a missing second beat
+          packet = make_ingress_packet(128, 11, next_slot(), 1'b1);
+          schedule_beat(lane, packet_beat(packet, 0, 0, t));
+
+          // abandon an open packet by a good packet's start
+          packet = make_ingress_packet(128, 10, next_slot(), 1'b1);
+          void'(schedule_chunk(lane, packet, 0, t + 2));
+          packet = make_ingress_packet(64, 10, next_slot(), 1'b1);
+          void'(schedule_packet(lane, packet, t + 4, 2));
+
+          // end a failed packet
           packet = make_ingress_packet(64, 32 + offset, next_slot(), 1'b0);
-          end_cycle = schedule_packet(lane, packet, cycle + 5, 2) - 1;
+          end_cycle = schedule_packet(lane, packet, t + 6, 2) - 1;
         end
         core_reset(end_cycle + offset, 8);
         wait_until(core_reset_until + SWEEP_CYCLES + 5);
+
+        // use every slot once without an ingress packet
+        for (int s = 0; s < slots; s++) begin
+          taken_status.delete(s);
+          push_output(make_output_packet(s, random_range(OUTPUT_MIN_LENGTH, 64)), 0, 0);
+        end
+
+        // Read the lane counters. A verdict for a slot at or above SLOTS is
+        // not posted and shows only in LANEn_SLOT_RANGE.
         for (int lane = 0; lane < LANES; lane++) begin
           expect_lane_counter($sformatf("core_reset: failed packet ending in cycle %0d, reset from cycle %0d", end_cycle,
                                         core_reset_from), REG_LANE_BAD + 8'(4 * lane), 0);
+          expect_lane_counter($sformatf("core_reset: reset from cycle %0d", core_reset_from),
+                              REG_LANE_SLOT_RANGE + 8'(4 * lane), 0);
         end
+        wait_quiet(4 * slots);
+
+        // check that no verdict outlived the reset
+        slots_clean = 0;
+        for (int s = 0; s < slots; s++) begin
+          if (!taken_status.exists(s) || taken_status[s] != STATUS_NO_VERDICT) begin
+            fail($sformatf("core_reset: slot %0d, used after the reset from cycle %0d, gives %s, expected status %04b", s,
+                           core_reset_from, taken_status.exists(s) ? $sformatf("status %04b", taken_status[s]) : "no record",
+                           STATUS_NO_VERDICT));
+          end else begin
+            slots_clean++;
+          end
+        end
+        $display("cycle %0d: core_reset: %0d of %0d slots used once after the reset from cycle %0d complete with NO_VERDICT",
+                 cycle, slots_clean, slots, core_reset_from);
       end
     endtask
 

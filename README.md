@@ -43,7 +43,7 @@ Figures marked as estimates come from the flow's own reports on placed or global
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots with the ingress verdict mend, the testbench (eleven runs, all passing), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off (SIGNOFF PASS), the top's layout with the mend from synthesis to GDS with no routing violation, and CI with the top's global placement and floorplan check. Release 1.0 (runs/release-1.0.rst) met every target but the port_buffers `tool:` row, with the bug above.
+Closed: the specification, interface and review table (doc/), the reference model and its self-test, the full RTL at 1,280 slots with the ingress verdict mend, the testbench (eleven runs, all passing, whose `core_reset` run fails at the completion port or the lane counters when the lane's end check loses the reset of any of its valid bits: runs/lane-stray-verdicts.rst), the mutants and coverage bars, the constraints by level and mode, the lane's layout from synthesis to GDS and views and its sign-off (SIGNOFF PASS), the top's layout with the mend from synthesis to GDS with no routing violation, and CI with the top's global placement and floorplan check. Release 1.0 (runs/release-1.0.rst) met every target but the port_buffers `tool:` row, with the bug above.
 
 Open:
 - The top's clock tree misses the clock plan on the routed layout: register insertion 395.0 ps at SS against 350 ps, and skew 105.0 ps against 80 ps (85.6 ps at FF). The clock tree stage estimated 349.5 ps and 56.9 ps. The far leg's registers (banks 3 and 4, the fold and the reduced input) arrive 35 to 45 ps later than estimated, on the trunk's legs to the far taps, the clock gate taps' nets and the gates' outputs, which carry 17% to 33% more load once routed. Global routing of the clock tree's database puts the latest register at 357.4 ps with the default layer adjustment and at 367.7 ps with the top's, so the tree must be built for its routed legs. The late stage swapped the delay cells of two taps for their SLVT twins, and the latest register stayed at 395.0 ps. It stands in `signoff/pending` as `clock-arrivals/veena_crg/clk`.
@@ -56,7 +56,6 @@ Open:
 - Sign-off's DRC ran its default draw of 103 of the die's 512 windows on the routed top and found nothing beyond a stock block's classes. No other draw has run on this layout.
 - Top mutant survivor 8 inverts the clock at the clock gate of completion queue entry 6 (`u_queue.g_entry[6].u_gate.u_cell`, pin CLK). With the clock inverted, the entry loads on the falling edge, half a cycle early, with the same record. Only a read of entry 6 at the next rising edge could see the difference, and that needs the queue full (16 records) while a record is written, which the `rs_ready` rule forbids: the queue's occupancy, the record being written, the segments in flight, the beat being taken and one more must fit in 16 entries before a beat is accepted.
 - Mutant survivors without a test: top 20 (the ring crossing's `pending`), lane 20 (the lane's `match_recent` forwarding), lane 104 (a lost reset of `write_framing_extra`) and lane 105 (`third_valid` held at 1 in the lane's `verdict_bad`). Each was worked through in the RTL cycle by cycle and found not observable with traffic that the interface allows. `pending` would need the core to hold its acknowledge for about 130 ns. The `match_recent` branch is only selected in cycles with no chunk in the stage, so its result reaches no port, counter or memory write. `write_framing_extra` keeps a stale 1 only after a reset of one cycle, while the interface requires eight. `vd_bad` with `third_valid` held at 1 changes only while `vd_valid` is low, and the top takes a lane's bad bit only with its valid bit (`post_bad` is used only through `post_valid`'s row decode). No simulation beyond the mutation check has shown any of them.
-- A lost reset of `verdict_valid` in the lane's end check (`rtl/lane_end_check.sv`), applied to a copy of the RTL outside the mutation check, passes all eleven runs. By reasoning from the RTL, the lane then sends a good verdict to the slot of a packet that the reset discarded, in the first cycles after the release. Whether a port can show it was not worked out, and no test covers it (runs/lane-reset-count.rst).
 - By the same reasoning, the lane's `match_recent` comparator and its forwarding branch are redundant logic, since forwarding from the write register is always done through `match_older`.
 
 ## Using the repository
