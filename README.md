@@ -66,7 +66,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the lane. It places the lane and writes its abstract, then places the top globally with the lane as that abstract, and each placement stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The top's global placement is legalized (`flow/ci_legalize.tcl`), both placed levels are held to the floorplan and scan targets (`scripts/check_floorplan.tcl`), and `signoff run --early` judges both placed databases. A floorplan item that fails leaves its step open rather than failed only while `signoff/pending` lists it as `check-floorplan/LEVEL/ITEM`, and CI prints it with its measured figure and its row. An item without a row, an item that could not run and a row whose item passes each fail CI. The top's `routing/lane_m7` is open in this way. From a clean clone with an empty HOME, with the default two steps at a time on four threads each, it passed with that item open in 517 s at commit b43de38. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on the top and `--only lock,design` on the lane. It places the lane and writes its abstract, then places the top globally with the lane as that abstract, and each placement stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The top's global placement is legalized (`flow/ci_legalize.tcl`), both placed levels are held to the floorplan and scan targets (`scripts/check_floorplan.tcl`), and `signoff run --early` judges both placed databases. A floorplan item that fails leaves its step open rather than failed only while `signoff/pending` lists it as `check-floorplan/LEVEL/ITEM`, and CI prints it with its measured figure and its row. An item without a row, an item that could not run and a row whose item passes each fail CI. The top's `routing/lane_m7` is open in this way. From a clean clone with an empty HOME, with the default two steps at a time on four threads each, it passed with that item open in 676 s at commit 3221d65. The testbench keeps its procedures as static methods of a class, because Verilator compiles a class method once, where it inlined plain tasks into one C++ function of 266,065 lines that took 24 minutes to compile.
 
 Other targets:
 
