@@ -6,7 +6,7 @@ The core reset section of the Veena-CRG interface says that no verdict of a slot
 * ``verdict_valid <= 1'b0`` and ``vd_valid <= 1'b0``: the valid bit that a verdict holds at the reset's first edge stays set through the reset, and the lane posts a verdict to the slot of the stage's slot register just after the release. Its bad bit is reset, so the verdict is good.
 * ``abandon_stage_valid <= '0``: the valid bits of the delay line that carries a verdict of a packet abandoned by a new start stay set through the reset and shift out after the release. The slot stages are loaded during the reset from the context memory's last read word, so the bad verdict goes to a slot that no packet near the reset named.
 
-The check that ``core_reset`` had read only ``LANEn_BAD`` after each reset. No test used a slot again without an ingress packet after such a reset, and no abandoned packet was in the lane's last stages when a reset took effect.
+Before this change the end of ``core_reset`` read only ``LANEn_BAD`` after each reset. No test used a slot again without an ingress packet after such a reset, and no abandoned packet was in the lane's last stages when a reset took effect.
 
 Check
 -----
@@ -52,7 +52,7 @@ Each fault was applied alone to a copy of the RTL outside the repository, and th
      - pass
      - none
 
-In every failing case the beat that decided the stray verdict came 5 cycles before the reset's first low cycle for ``verdict_valid``, 6 cycles before it for ``vd_valid``, and 2 to 6 cycles before it for the abandon delay line, where that beat is the abandoning start beat. With the abandon fault, seeds 1 and 3 to 5 showed both bad records and counts in ``LANEn_SLOT_RANGE``, and seed 2 only the counts. The ``verdict_bad`` and ``vd_bad`` faults change nothing at the ports, because each bit is used only with its valid bit, which is reset. Lines of the first three faults, in that order, with bench seed 1::
+In every failing case the beat that decided the stray verdict came 5 cycles before the reset's first low cycle for ``verdict_valid``, 6 cycles before it for ``vd_valid``, and 2 to 6 cycles before it for the abandon delay line, where that beat is the abandoning start beat. With the abandon fault, seeds 1 and 3 to 5 showed both bad records and counts in ``LANEn_SLOT_RANGE``, and seed 2 only the counts. The ``verdict_bad`` and ``vd_bad`` faults passed the run, and by the RTL each of those bits is used only with its valid bit, which is reset. Lines of the first three faults, in that order, with bench seed 1::
 
     ERROR cycle 11335 ring 1133: core_reset: slot 87, used after the reset from cycle 8468, gives status 0000, expected status 0100
     ERROR cycle 14213 ring 1421: core_reset: slot 525, used after the reset from cycle 11346, gives status 0000, expected status 0100
