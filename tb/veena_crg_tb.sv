@@ -3018,9 +3018,8 @@ module veena_crg_tb;
       $display("core_reset: %0d resets of 8 cycles, each with a failed packet on every lane ending near its start",
                VERDICT_POST + 5);
       for (int offset = -2; offset <= VERDICT_POST + 2; offset++) begin
+        t = cycle + 5;
         for (int lane = 0; lane < LANES; lane++) begin
-          t = cycle + 5;
-
           // abandon a packet by a missing second beat
           packet = make_ingress_packet(128, 11, next_slot(), 1'b1);
           schedule_beat(lane, packet_beat(packet, 0, 0, t));
